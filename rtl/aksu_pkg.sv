@@ -7,7 +7,7 @@ package aksu_pkg;
 
   // Pipeline depths
   localparam int FMA_LATENCY = 5;
-  localparam int RECIP_LATENCY = 12;
+  localparam int RECIP_LATENCY = 9;
 
   // Panel geometry
   localparam int ROWS = 1024;
