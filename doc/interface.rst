@@ -289,7 +289,10 @@ EXCH_SELF   5     pivot row cmd_row and row k cmd_row2 in this bank: send the
 ==========  ====  ===========================================================
 
 A word on xin with ``xin_write`` set is written into the bank before any
-command that arrives four edges or more later reads it. A word with
+command that arrives four edges or more later reads it. The top never lets a
+READ and an xin write reach one macro at the same edge: load sends only
+writes, unload only reads, and in an exchange each macro is read well before
+its write arrives. A word with
 ``xin_pivot`` set is word ``xin_word`` of the pivot row for the next update.
 
 Column protocol

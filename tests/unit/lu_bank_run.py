@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+# Bank unit bench runner
+
+import argparse
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+SOURCES = [
+    "rtl/aksu_pkg.sv",
+    "rtl/lu_fma.sv",
+    "rtl/lu_sram_256x64.sv",
+    "tb/macros/fakeram_256x64.sv",
+    "rtl/lu_candidate.sv",
+    "rtl/lu_update.sv",
+    "rtl/lu_bank.sv",
+    "tests/unit/lu_bank_tb.sv",
+]
+
+
+def run(command, log=None):
+    print("lu_bank_run: " + " ".join(str(part) for part in command), flush=True)
+    if log is None:
+        return subprocess.run(command, check=False).returncode
+    with open(log, "w") as handle:
+        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, check=False).returncode
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Build and run the bank unit bench in Verilator")
+    parser.add_argument("--out", default=str(ROOT / "build" / "bank" / "unit"))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--threads", type=int, default=2)
+    args = parser.parse_args()
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    program = out / "program.txt"
+
+    # Write the program and its expectations
+    if run([sys.executable, ROOT / "tests/unit/lu_bank_cases.py", "--seed", str(args.seed), "--out", program]) != 0:
+        print("UNIT FAIL")
+        return 1
+
+    # Build the bench
+    build = ["verilator", "--binary", "--timing", "--assert", "-j", str(args.threads),
+             "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "lu_bank_tb",
+             "--Mdir", out / "obj", "-o", "lu_bank_tb"] + [ROOT / source for source in SOURCES]
+    if run(build, out / "build.log") != 0:
+        print((out / "build.log").read_text()[-3000:])
+        print("UNIT FAIL")
+        return 1
+
+    # Run it, keeping the log
+    result = subprocess.run([out / "obj" / "lu_bank_tb", f"+program={program}"],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, check=False)
+    (out / "run.log").write_text(result.stdout)
+    print(result.stdout, end="")
+    passed = result.returncode == 0 and "UNIT PASS" in result.stdout.splitlines()
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
