@@ -1,0 +1,161 @@
+# Aksu-LUF build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+LEVEL ?= lu_bank
+THREADS ?= 4
+BUILD := build
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+# Stage targets of the level named by LEVEL. Each level gives the same
+# targets with its name appended (synth-lu_bank, place-aksu_luf and so on).
+LEVEL_TARGETS := synth floorplan scan global-place place abstract check-floorplan equiv early clean
+.PHONY: $(LEVEL_TARGETS) $(addsuffix -lu_bank,$(LEVEL_TARGETS)) ci ci-lu_bank check-floorplan-selftest FORCE
+$(LEVEL_TARGETS): %: %-$(LEVEL)
+
+# Rewrite a fingerprint only when the content of its inputs changes, so
+# that a stage reruns only when something that it reads has changed
+define fingerprint
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(@F) changed"; fi
+endef
+
+# lu_bank partition
+
+LU_BANK := $(BUILD)/lu_bank
+LU_BANK_RTL := rtl/aksu_pkg.sv rtl/aksu_clock_gate.sv $(sort $(wildcard rtl/lu_*.sv))
+LU_BANK_SDC := constraints/lu_bank.func.sdc
+LU_BANK_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+LU_BANK_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+LU_BANK_FLOW := flow/common_setup.tcl flow/common_checks.tcl flow/common_scan.tcl flow/common_reports.tcl $(wildcard tools/hooks/*.tcl) $(LU_BANK_SDC)
+LU_BANK_ENV := LEVEL=lu_bank BUILD_DIR=$(LU_BANK) FLOW_THREADS=$(THREADS) FLOW_VTS='RVT LVT' \
+  SDC_FILE=$(LU_BANK_SDC) MACRO_LEFS='$(LU_BANK_MACRO_LEFS)' MACRO_LIBS='$(LU_BANK_MACRO_LIBS)'
+
+synth-lu_bank: $(LU_BANK)/synth.v
+floorplan-lu_bank: $(LU_BANK)/1_floorplan.def
+scan-lu_bank: $(LU_BANK)/2_scan.def
+global-place-lu_bank: $(LU_BANK)/3_global_place.def
+place-lu_bank: $(LU_BANK)/4_detail_place.def
+
+# Synthesis
+$(LU_BANK)/synth.sum: $(LU_BANK_RTL) tools/synth.tcl $(LU_BANK_SDC) FORCE
+	$(fingerprint)
+
+$(LU_BANK)/synth.v: $(LU_BANK)/synth.sum
+	@echo "make: synthesis of lu_bank"
+	@mkdir -p $(LU_BANK)/logs
+	@printf '%s\n' $(LU_BANK_RTL) > $(LU_BANK)/rtl.f
+	$(call synthesize,lu_bank,$(LU_BANK)/rtl.f,$(LU_BANK_SDC),$(LU_BANK),$(LU_BANK_MACRO_LIBS)) 2>&1 | tee $(LU_BANK)/logs/synth.log
+
+# Floorplan, pins, taps and power grid
+$(LU_BANK)/1_floorplan.sum: $(LU_BANK)/synth.v flow/lu_bank_floorplan.tcl $(LU_BANK_FLOW) FORCE
+	$(fingerprint)
+
+$(LU_BANK)/1_floorplan.def: $(LU_BANK)/1_floorplan.sum
+	@echo "make: floorplan of lu_bank"
+	@rm -f $(@:.def=.odb) $@
+	$(LU_BANK_ENV) $(call layout,flow/lu_bank_floorplan.tcl) 2>&1 | tee $(LU_BANK)/logs/1_floorplan.log
+
+# Scan flop swap
+$(LU_BANK)/2_scan.sum: $(LU_BANK)/1_floorplan.def flow/lu_bank_scan.tcl $(LU_BANK_FLOW) FORCE
+	$(fingerprint)
+
+$(LU_BANK)/2_scan.def: $(LU_BANK)/2_scan.sum
+	@echo "make: scan swap of lu_bank"
+	@rm -f $(@:.def=.odb) $@
+	$(LU_BANK_ENV) $(call layout,flow/lu_bank_scan.tcl) 2>&1 | tee $(LU_BANK)/logs/2_scan.log
+
+# Global placement and scan stitching
+$(LU_BANK)/3_global_place.sum: $(LU_BANK)/2_scan.def flow/lu_bank_global_place.tcl $(LU_BANK_FLOW) FORCE
+	$(fingerprint)
+
+$(LU_BANK)/3_global_place.def: $(LU_BANK)/3_global_place.sum
+	@echo "make: global placement of lu_bank"
+	@rm -f $(@:.def=.odb) $@
+	$(LU_BANK_ENV) $(call layout,flow/lu_bank_global_place.tcl) 2>&1 | tee $(LU_BANK)/logs/3_global_place.log
+
+# Repair, detailed placement and placed timing
+$(LU_BANK)/4_detail_place.sum: $(LU_BANK)/3_global_place.def flow/lu_bank_detail_place.tcl $(LU_BANK_FLOW) FORCE
+	$(fingerprint)
+
+$(LU_BANK)/4_detail_place.def: $(LU_BANK)/4_detail_place.sum
+	@echo "make: detailed placement of lu_bank"
+	@rm -f $(@:.def=.odb) $@
+	$(LU_BANK_ENV) $(call layout,flow/lu_bank_detail_place.tcl) 2>&1 | tee $(LU_BANK)/logs/4_detail_place.log
+
+# Abstract of the placed partition for the top level
+abstract-lu_bank: $(LU_BANK)/abstract/lu_bank.lef
+
+$(LU_BANK)/abstract.sum: $(LU_BANK)/4_detail_place.def flow/lu_bank_abstract.tcl $(LU_BANK_FLOW) FORCE
+	$(fingerprint)
+
+$(LU_BANK)/abstract/lu_bank.lef $(LU_BANK)/abstract/lu_bank_slow.lib &: $(LU_BANK)/abstract.sum
+	@echo "make: abstract of lu_bank"
+	@rm -f $(LU_BANK)/abstract/lu_bank.lef $(LU_BANK)/abstract/lu_bank_slow.lib
+	$(LU_BANK_ENV) $(call layout,flow/lu_bank_abstract.tcl) 2>&1 | tee $(LU_BANK)/logs/abstract.log
+
+# Floorplan and scan targets of a placed stage (CHECK_STAGE)
+CHECK_STAGE ?= 3_global_place
+check-floorplan-lu_bank: $(LU_BANK)/$(CHECK_STAGE).def
+	python3 scripts/check_floorplan.py $< --flow-script flow/lu_bank_floorplan.tcl
+
+# The flow through global placement, failing on any check of the stages
+# and on any report that is missing or cannot be read
+ci-lu_bank: $(LU_BANK)/3_global_place.def
+	@for report in 1_floorplan_constraints 1_floorplan_macros 1_floorplan_supplies 2_scan_supplies 3_global_place_constraints 3_global_place_macros 3_global_place_supplies; do \
+	  file=$(LU_BANK)/reports/$$report.rpt; \
+	  if tail -n 1 $$file 2>/dev/null | grep -q ': PASS$$'; then \
+	    echo "ci: $$report passed"; \
+	  else \
+	    echo "ci: $$report failed or unreadable ($$file)"; \
+	    exit 1; \
+	  fi; \
+	done
+	python3 scripts/check_floorplan.py $< --flow-script flow/lu_bank_floorplan.tcl
+
+# Equivalence of the placed netlist with the RTL, with scan held off
+equiv-lu_bank: $(LU_BANK)/3_global_place.def
+	$(call prove,lu_bank,$(LU_BANK)/rtl.f,$(LU_BANK)/3_global_place.v,$(LU_BANK)/hints,$(LU_BANK)/equiv,clk,scan_en test_mode,scan_out,$(LU_BANK_MACRO_LIBS))
+
+# Constraints and taps of the placed partition by the sign-off command
+LU_BANK_SIGNOFF ?= signoff/lu_bank.toml
+early-lu_bank: $(LU_BANK)/3_global_place.def
+	signoff run $(LU_BANK_SIGNOFF) --early $< --out $(LU_BANK)/signoff_early -j $(THREADS)
+
+clean-lu_bank:
+	rm -rf $(LU_BANK)
+
+# The floorplan check must fail on a floorplan that breaks every target
+check-floorplan-selftest:
+	@echo "check-floorplan-selftest: running the check on a bad floorplan"
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_floorplan.py tests/cases/check_floorplan/bad.def \
+	    --flow-script tests/cases/check_floorplan/bad_layers.tcl > $(BUILD)/check_floorplan_selftest.log; then \
+	  cat $(BUILD)/check_floorplan_selftest.log; \
+	  echo "check-floorplan-selftest: FAIL, the bad floorplan passed"; \
+	  exit 1; \
+	fi
+	@cat $(BUILD)/check_floorplan_selftest.log
+	@while read -r item; do \
+	  if grep -q "^$$item  *MISS" $(BUILD)/check_floorplan_selftest.log; then \
+	    echo "check-floorplan-selftest: caught $$item"; \
+	  else \
+	    echo "check-floorplan-selftest: FAIL, $$item not caught"; \
+	    exit 1; \
+	  fi; \
+	done < tests/cases/check_floorplan/expected_misses.txt
+	@echo "check-floorplan-selftest: PASS"
+
+# Top level
+-include flow/aksu_luf.mk
+
+# Continuous integration. Level fragments and later checks add their
+# targets to CI_TARGETS before this point.
+CI_TARGETS += check-floorplan-selftest ci-lu_bank equiv-lu_bank early-lu_bank
+ci: $(CI_TARGETS)

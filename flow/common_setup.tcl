@@ -1,0 +1,111 @@
+# Common setup of the layout stages
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(FLOW_THREADS)
+
+# Read the technology and the cell views
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+
+# Read the slow corner, where setup is signed off
+set lib_dir $platform_dir/lib/NLDM
+foreach vt $::env(FLOW_VTS) {
+  foreach lib [list \
+      asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+      asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+      asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+      asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+      asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib] {
+    read_liberty $lib_dir/$lib
+  }
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+
+# Run a step of the tool layer, where one is given
+proc run_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} {
+    return
+  }
+  set hook $::env(FLOW_HOOKS)/$name.tcl
+  if {[file exists $hook]} {
+    puts "flow: hook $name"
+    uplevel #0 [list source $hook]
+  }
+}
+
+# Read the constraints and the wire model. Object queries are watched while
+# the file is read, so that a name that matches nothing is caught, also
+# within a list of names.
+set unmatched_queries {}
+proc watch_query {query args} {
+  set found [::watched_$query {*}$args]
+  set patterns [lindex $args end]
+  if {[llength $args] == 1 || ([llength $args] == 2 && [lindex $args 0] in {-hierarchical -hier})} {
+    foreach pattern $patterns {
+      if {![llength [::watched_$query -quiet {*}[lrange $args 0 end-1] $pattern]]} {
+        lappend ::unmatched_queries "$query $pattern"
+      }
+    }
+  } elseif {![llength $found]} {
+    lappend ::unmatched_queries [concat $query $args]
+  }
+  return $found
+}
+
+proc read_constraints {} {
+  puts "flow: constraints $::env(SDC_FILE)"
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename $query ::watched_$query
+    interp alias {} $query {} watch_query $query
+  }
+  set failed [catch {read_sdc $::env(SDC_FILE)} message]
+  foreach query $queries {
+    interp alias {} $query {}
+    rename ::watched_$query $query
+  }
+  if {$failed} {
+    error $message
+  }
+  source $::platform_dir/setRC.tcl
+  run_hook after_constraints
+}
+
+# Bar the cells that the platform keeps out, and every flop without a scan twin
+proc bar_cells {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* ICG*}
+}
+
+# Load the saved database of a stage
+proc load_stage {name} {
+  puts "flow: loading $name"
+  read_db $::build_dir/$name.odb
+  read_constraints
+  bar_cells
+}
+
+# Save a stage as a database, as DEF and as a netlist
+proc save_stage {name} {
+  puts "flow: saving $name"
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+  write_verilog $::build_dir/$name.v
+}
+
+# Connect every supply pin to its net
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}

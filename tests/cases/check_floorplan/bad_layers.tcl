@@ -1,0 +1,2 @@
+# Layer settings of a floorplan that routes too high
+set_routing_layers -signal M2-M7 -clock M4-M7
