@@ -110,8 +110,9 @@ stands.
 Registers
 ---------
 
-Registers are 32 bits wide at byte addresses ``0x00`` to ``0xFF``. Bits not
-named read as 0 and are ignored on write. Byte strobes select which bytes of
+Registers are 32 bits wide at byte addresses ``0x00`` to ``0xFF``. Address
+bits 1:0 are ignored, so any byte address reaches its word. Bits not named
+read as 0 and are ignored on write. Byte strobes select which bytes of
 a writable register change.
 
 =======  =============  ======  =============================================

@@ -1,0 +1,50 @@
+# Aksu-LUF bank partition: sign-off configuration
+
+include = "signoff/lu_bank.limits.toml"
+design = "designs/lu_bank.json"
+
+[files]
+synth = "build/lu_bank/synth.v"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/lu_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lu_bank.shift.sdc"]
+
+# Partition port budgets, one set for all four orientations
+[[timing.port]]
+name = ["cmd_*", "xin_*", "piv_*"]
+modes = ["func"]
+input_ns = [0.0, 0.861]
+
+[[timing.port]]
+name = ["xout_*", "cand_*", "sts_*"]
+modes = ["func"]
+output_ns = [0.0, 0.861]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Macros
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
