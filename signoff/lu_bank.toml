@@ -42,6 +42,11 @@ load_ff = 4.0
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+# The stream buffers of the top, which the bench simulates around the partition
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
