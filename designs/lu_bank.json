@@ -59,7 +59,8 @@
    "+test=cases +cases=piv_same +stall=30 +seed=3",
    "+test=axi",
    "+test=core_reset +case=piv_banks",
-   "+test=axil_reset +case=special"
+   "+test=axil_reset +case=special",
+   "+test=sparse +panels=4 +seed=11"
   ]
  },
  "spec": "doc/spec.rst",
