@@ -155,7 +155,73 @@ check-floorplan-selftest:
 # Top level
 -include flow/aksu_luf.mk
 
+# Verification
+
+VERILATOR_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style
+KIT_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+.PHONY: model-test cases-check unit-fma unit-recip unit-bank unit probe check-resets check-resets-selftest \
+  bench-lu_bank bench-aksu_luf
+
+model-test:
+	python3 model/test_model.py
+
+# The committed cases must be what the generator writes
+cases-check:
+	@rm -rf $(BUILD)/cases_check
+	CASES_DIR=$(BUILD)/cases_check python3 model/gen_cases.py > $(BUILD)/cases_check.log
+	@for file in tests/cases/*.hex tests/cases/*.count; do \
+	  cmp -s $$file $(BUILD)/cases_check/$$(basename $$file) || { echo "cases-check: $$file differs from the generator"; exit 1; }; \
+	done
+	@echo "cases-check: PASS"
+
+# Run a unit bench and require its pass line
+# $(call unit_bench,NAME,TOP,FILES)
+define unit_bench
+	@mkdir -p $(BUILD)/unit/$(1)
+	verilator $(VERILATOR_FLAGS) -j $(THREADS) --top-module $(2) -Mdir $(BUILD)/unit/$(1) $(3) > $(BUILD)/unit/$(1)/build.log 2>&1
+	$(BUILD)/unit/$(1)/V$(2) | tee $(BUILD)/unit/$(1)/run.log
+	@tail -n 5 $(BUILD)/unit/$(1)/run.log | grep -q "UNIT PASS"
+endef
+
+unit-fma:
+	$(call unit_bench,fma,lu_fma_tb,rtl/aksu_pkg.sv rtl/lu_fma.sv tests/unit/lu_fma_tb.sv)
+
+unit-recip:
+	$(call unit_bench,recip,luf_recip_tb,rtl/aksu_pkg.sv rtl/luf_recip_digit.sv rtl/luf_recip.sv tests/unit/luf_recip_tb.sv)
+
+unit-bank:
+	python3 tests/unit/lu_bank_run.py --threads $(THREADS)
+
+unit: unit-fma unit-recip unit-bank
+
+probe:
+	python3 tests/probe/run_probe.py
+
+# No asynchronous flip-flop at either level, and each reset pin reaches only
+# its synchronizer
+check-resets: $(LU_BANK)/synth.v $(AKSU_LUF)/synth.v
+	python3 scripts/check_resets.py $(AKSU_LUF)/synth.v --top aksu_luf --reset rst_n --reset axil_rst_n
+	python3 scripts/check_resets.py $(LU_BANK)/synth.v --top lu_bank
+
+check-resets-selftest:
+	@mkdir -p $(BUILD)
+	python3 scripts/check_resets.py tests/cases/check_resets/good.v --top good_top --reset rst_n --reset axil_rst_n
+	@if python3 scripts/check_resets.py tests/cases/check_resets/bad.v --top bad_top \
+	    --reset rst_n --reset axil_rst_n --reset spare_rst_n > $(BUILD)/check_resets_bad.log; then \
+	  echo "check-resets-selftest: FAIL, the bad netlist passed"; exit 1; fi
+	@test "$$(grep -c -x -F -f tests/cases/check_resets/expected_misses.txt $(BUILD)/check_resets_bad.log)" -eq \
+	  "$$(grep -c . tests/cases/check_resets/expected_misses.txt)" || { echo "check-resets-selftest: FAIL, a miss was not reported"; exit 1; }
+	@echo "check-resets-selftest: PASS"
+
+# RTL, testbench and mutants by the sign-off command, each level in its own folder
+bench-lu_bank:
+	signoff run signoff/lu_bank.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_bench/lu_bank -j $(THREADS)
+
+bench-aksu_luf:
+	signoff run signoff/aksu_luf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_bench/aksu_luf -j $(THREADS)
+
 # Continuous integration. Level fragments and later checks add their
 # targets to CI_TARGETS before this point.
-CI_TARGETS += check-floorplan-selftest ci-lu_bank equiv-lu_bank early-lu_bank
+CI_TARGETS += model-test cases-check unit probe check-floorplan-selftest check-resets-selftest \
+  ci-lu_bank equiv-lu_bank early-lu_bank ci-aksu_luf early-aksu_luf check-resets bench-lu_bank bench-aksu_luf
 ci: $(CI_TARGETS)
