@@ -177,14 +177,15 @@ module lu_bank
     end
   end
 
-  // Connect the update engine
-  logic        update_read_valid;
-  logic [2:0]  update_read_macro;
-  logic [7:0]  update_read_row;
-  logic        update_write_valid;
-  logic [2:0]  update_write_macro;
-  logic [7:0]  update_write_row;
-  logic [63:0] update_write_data;
+  // Connect the update engine, which reads and writes up to one even and
+  // one odd macro a cycle
+  logic [1:0]       update_read_valid;
+  logic [1:0][1:0]  update_read_index;
+  logic [1:0][7:0]  update_read_row;
+  logic [1:0]       update_write_valid;
+  logic [1:0][1:0]  update_write_index;
+  logic [1:0][7:0]  update_write_row;
+  logic [1:0][63:0] update_write_data;
   logic        update_cand_valid;
   logic [31:0] update_cand_value;
   logic [7:0]  update_cand_row;
@@ -210,10 +211,7 @@ module lu_bank
     primary_macro = 3'd0;
     primary_row = cmd_row_q;
     primary_use = '0;
-    if (update_read_valid) begin
-      primary_macro = update_read_macro;
-      primary_row = update_read_row;
-    end else if (search_active) begin
+    if (search_active) begin
       primary_row = search_row;
       primary_use.to_search = 1'b1;
       primary_use.search_last = search_row == 8'd255;
@@ -259,7 +257,7 @@ module lu_bank
   logic [63:0]            read_odd;
   logic [63:0]            read_word;
 
-  // Choose the write of the cycle
+  // Choose the other write of the cycle
   logic        write_valid;
   logic [2:0]  write_macro;
   logic [7:0]  write_row;
@@ -288,11 +286,7 @@ module lu_bank
     write_macro = xin_word_q;
     write_row = xin_row_q;
     write_data = xin_data_q;
-    if (update_write_valid) begin
-      write_macro = update_write_macro;
-      write_row = update_write_row;
-      write_data = update_write_data;
-    end else if (self_write_valid) begin
+    if (self_write_valid) begin
       write_macro = self_write_word;
       write_row = self_write_row;
       write_data = self_write_data;
@@ -301,17 +295,24 @@ module lu_bank
     end
   end
 
-  // Register the SRAM controls next to the macros
+  // Register the SRAM controls next to the macros, with one write data
+  // register for the even macros and one for the odd
   logic [WORDS-1:0]      sram_enable;
   logic [WORDS-1:0]      sram_write;
   logic [WORDS-1:0][7:0] sram_addr;
-  logic [63:0]           sram_wdata;
+  logic [1:0][63:0]      sram_wdata;
 
   for (genvar macro = 0; macro < WORDS; macro++) begin : g_macro
+    localparam int PARITY = macro % 2;
+
+    logic update_read_hit;
+    logic update_write_hit;
     logic primary_hit;
     logic secondary_hit;
     logic write_hit;
 
+    assign update_read_hit = update_read_valid[PARITY] & (update_read_index[PARITY] == 2'(macro / 2));
+    assign update_write_hit = update_write_valid[PARITY] & (update_write_index[PARITY] == 2'(macro / 2));
     assign primary_hit = primary_valid & (primary_macro == 3'(macro));
     assign secondary_hit = secondary_valid & (secondary_macro == 3'(macro));
     assign write_hit = write_valid & (write_macro == 3'(macro));
@@ -321,14 +322,18 @@ module lu_bank
         sram_enable[macro] <= 1'b0;
         sram_write[macro] <= 1'b0;
       end else begin
-        sram_enable[macro] <= primary_hit | secondary_hit | write_hit;
-        sram_write[macro] <= write_hit;
+        sram_enable[macro] <= update_read_hit | update_write_hit | primary_hit | secondary_hit | write_hit;
+        sram_write[macro] <= update_write_hit | write_hit;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (write_hit) begin
+      if (update_write_hit) begin
+        sram_addr[macro] <= update_write_row[PARITY];
+      end else if (write_hit) begin
         sram_addr[macro] <= write_row;
+      end else if (update_read_hit) begin
+        sram_addr[macro] <= update_read_row[PARITY];
       end else if (primary_hit) begin
         sram_addr[macro] <= primary_row;
       end else begin
@@ -339,7 +344,7 @@ module lu_bank
     // Check for two requests on one macro
     always_ff @(posedge clk) begin
       if (rst_n_q) begin
-        assert (32'(primary_hit) + 32'(secondary_hit) + 32'(write_hit) <= 1);
+        assert (32'(update_read_hit) + 32'(update_write_hit) + 32'(primary_hit) + 32'(secondary_hit) + 32'(write_hit) <= 1);
       end
     end
 
@@ -348,37 +353,57 @@ module lu_bank
       .enable(sram_enable[macro]),
       .write(sram_write[macro]),
       .addr(sram_addr[macro]),
-      .wdata(sram_wdata),
+      .wdata(sram_wdata[PARITY]),
       .rdata(macro_rdata[macro])
     );
   end
 
-  always_ff @(posedge clk) begin
-    sram_wdata <= write_data;
+  for (genvar parity = 0; parity < 2; parity++) begin : g_wdata
+    always_ff @(posedge clk) begin
+      if (update_write_valid[parity]) begin
+        sram_wdata[parity] <= update_write_data[parity];
+      end else begin
+        sram_wdata[parity] <= write_data;
+      end
+    end
   end
 
-  // Track each read to its data register
-  logic       read_primary [2];
-  logic [2:0] read_primary_macro [3];
-  logic       read_secondary [2];
-  logic [2:0] read_secondary_macro [2];
-  read_use_t  read_use [3];
-  logic [7:0] read_row [3];
+  // Track each read to its data register by macro parity. The primary and
+  // the secondary read always fall on macros of opposite parity.
+  logic [1:0]      parity_read;
+  logic [1:0][1:0] parity_index;
+
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      if (update_read_valid[parity]) begin
+        parity_read[parity] = 1'b1;
+        parity_index[parity] = update_read_index[parity];
+      end else if (primary_valid & (primary_macro[0] == parity[0])) begin
+        parity_read[parity] = 1'b1;
+        parity_index[parity] = primary_macro[2:1];
+      end else begin
+        parity_read[parity] = secondary_valid & (secondary_macro[0] == parity[0]);
+        parity_index[parity] = secondary_macro[2:1];
+      end
+    end
+  end
+
+  logic [1:0]      read_pending [2];
+  logic [1:0][1:0] read_index [2];
+  logic [2:0]      read_primary_macro [3];
+  read_use_t       read_use [3];
+  logic [7:0]      read_row [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      read_primary[0] <= 1'b0;
-      read_primary[1] <= 1'b0;
-      read_secondary[0] <= 1'b0;
-      read_secondary[1] <= 1'b0;
+      read_pending[0] <= 2'b00;
+      read_pending[1] <= 2'b00;
       for (int stage = 0; stage < 3; stage++) begin
         read_use[stage] <= '0;
       end
     end else begin
-      read_primary[0] <= primary_valid;
-      read_primary[1] <= read_primary[0];
-      read_secondary[0] <= secondary_valid;
-      read_secondary[1] <= read_secondary[0];
+      read_pending[0] <= parity_read;
+      read_pending[1] <= read_pending[0];
       read_use[0] <= primary_valid ? primary_use : '0;
       read_use[1] <= read_use[0];
       read_use[2] <= read_use[1];
@@ -386,37 +411,22 @@ module lu_bank
   end
 
   always_ff @(posedge clk) begin
+    read_index[0] <= parity_index;
+    read_index[1] <= read_index[0];
     read_primary_macro[0] <= primary_macro;
     read_primary_macro[1] <= read_primary_macro[0];
     read_primary_macro[2] <= read_primary_macro[1];
-    read_secondary_macro[0] <= secondary_macro;
-    read_secondary_macro[1] <= read_secondary_macro[0];
     read_row[0] <= primary_row;
     read_row[1] <= read_row[0];
     read_row[2] <= read_row[1];
   end
 
-  // Capture the read data by macro parity
-  logic       even_primary;
-  logic       odd_primary;
-  logic [1:0] even_select;
-  logic [1:0] odd_select;
-  logic       even_load;
-  logic       odd_load;
-
-  assign even_primary = read_primary[1] & ~read_primary_macro[1][0];
-  assign odd_primary = read_primary[1] & read_primary_macro[1][0];
-  assign even_load = even_primary | (read_secondary[1] & ~read_secondary_macro[1][0]);
-  assign odd_load = odd_primary | (read_secondary[1] & read_secondary_macro[1][0]);
-  assign even_select = even_primary ? read_primary_macro[1][2:1] : read_secondary_macro[1][2:1];
-  assign odd_select = odd_primary ? read_primary_macro[1][2:1] : read_secondary_macro[1][2:1];
-
   always_ff @(posedge clk) begin
-    if (even_load) begin
-      read_even <= macro_rdata[{even_select, 1'b0}];
+    if (read_pending[1][0]) begin
+      read_even <= macro_rdata[{read_index[1][0], 1'b0}];
     end
-    if (odd_load) begin
-      read_odd <= macro_rdata[{odd_select, 1'b1}];
+    if (read_pending[1][1]) begin
+      read_odd <= macro_rdata[{read_index[1][1], 1'b1}];
     end
   end
 
@@ -496,11 +506,11 @@ module lu_bank
     .recip(pivot_recip),
     .pivot_word(pivot_word),
     .read_valid(update_read_valid),
-    .read_macro(update_read_macro),
+    .read_index(update_read_index),
     .read_row(update_read_row),
-    .read_word(read_word),
+    .read_data({read_odd, read_even}),
     .write_valid(update_write_valid),
-    .write_macro(update_write_macro),
+    .write_index(update_write_index),
     .write_row(update_write_row),
     .write_data(update_write_data),
     .cand_valid(update_cand_valid),

@@ -2,6 +2,7 @@
 # Bank unit bench runner
 
 import argparse
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -32,11 +33,26 @@ def main():
     parser.add_argument("--out", default=str(ROOT / "build" / "bank" / "unit"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--lanes", type=int, choices=[1, 2, 3],
+                        help="build against a copy of the package with this lane count")
     args = parser.parse_args()
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     program = out / "program.txt"
+    sources = [ROOT / source for source in SOURCES]
+
+    # Copy the package with another lane count
+    if args.lanes is not None:
+        package = (ROOT / SOURCES[0]).read_text()
+        package, count = re.subn(r"localparam int LANES = \d+;", f"localparam int LANES = {args.lanes};", package)
+        if count != 1:
+            print("lu_bank_run: no LANES constant in the package")
+            print("UNIT FAIL")
+            return 1
+        sources[0] = out / "aksu_pkg.sv"
+        sources[0].write_text(package)
+        print(f"lu_bank_run: LANES = {args.lanes} from {sources[0]}", flush=True)
 
     # Write the program and its expectations
     if run([sys.executable, ROOT / "tests/unit/lu_bank_cases.py", "--seed", str(args.seed), "--out", program]) != 0:
@@ -46,7 +62,7 @@ def main():
     # Build the bench
     build = ["verilator", "--binary", "--timing", "--assert", "-j", str(args.threads),
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "lu_bank_tb",
-             "--Mdir", out / "obj", "-o", "lu_bank_tb"] + [ROOT / source for source in SOURCES]
+             "--Mdir", out / "obj", "-o", "lu_bank_tb"] + sources
     if run(build, out / "build.log") != 0:
         print((out / "build.log").read_text()[-3000:])
         print("UNIT FAIL")
@@ -58,6 +74,9 @@ def main():
     (out / "run.log").write_text(result.stdout)
     print(result.stdout, end="")
     passed = result.returncode == 0 and "UNIT PASS" in result.stdout.splitlines()
+    if not passed and "UNIT FAIL" not in result.stdout.splitlines():
+        print(f"lu_bank_run: the bench stopped with exit code {result.returncode}")
+        print("UNIT FAIL")
     return 0 if passed else 1
 
 

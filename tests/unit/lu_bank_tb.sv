@@ -5,7 +5,13 @@ module lu_bank_tb;
 
   localparam int WAIT_LIMIT = 20000;
   localparam int SEARCH_LIMIT = 268;
-  localparam int COLUMN_MARGIN = 40;
+
+  // Cycles a column may take beyond its rows, counted from piv_valid or,
+  // after an exchange inside the bank, from that exchange's last SRAM write
+  // at edge 21 if it comes later. One lane needs more, because its last row
+  // takes up to 16 cycles and its writes trail the reads by 17 edges.
+  localparam int FIXED_LIMIT = (LANES == 1) ? 40 : 30;
+  localparam int EXCHANGE_SELF_END = 21;
 
   // Clock and ports
   logic        clk = 1'b0;
@@ -132,6 +138,31 @@ module lu_bank_tb;
       fail("scan_out not tied low");
     end
   end
+
+  // Count each macro's reads and writes while the update runs
+  int macro_reads [8];
+  int macro_writes [8];
+
+  always @(negedge clk) begin
+    if (rst_n && u_dut.update_busy) begin
+      for (int macro = 0; macro < 8; macro++) begin
+        if (u_dut.sram_enable[macro]) begin
+          if (u_dut.sram_write[macro]) begin
+            macro_writes[macro]++;
+          end else begin
+            macro_reads[macro]++;
+          end
+        end
+      end
+    end
+  end
+
+  // Summary of the column cycles
+  int column_rows [16];
+  int column_period [16];
+  int column_cycles [16];
+  int column_fixed [16];
+  bit column_seen [16];
 
   // Drive one cycle of idle inputs
   task automatic idle();
@@ -327,6 +358,8 @@ module lu_bank_tb;
     int rows;
     int period;
     int cycles;
+    int exchange_wait;
+    int fixed;
     void'($sscanf(text, "C %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", column, recip, zero, first,
       command, command_row, command_row2, xin_mode, xin_target, check, value, row,
       xin_start, xin_step, pivot_gap));
@@ -336,6 +369,10 @@ module lu_bank_tb;
     cand_expected = 1'b1;
     start_edge = edges + 1;
     pivot_edge = 0;
+    for (int macro = 0; macro < 8; macro++) begin
+      macro_reads[macro] = 0;
+      macro_writes[macro] = 0;
+    end
 
     // Drive the column as the top does: command at edge 0, crossbar word w
     // at edge 6 + w or later, piv_valid with or after the last word
@@ -370,15 +407,40 @@ module lu_bank_tb;
 
     wait_candidate(pulse_edge);
     cand_expected = 1'b0;
+
+    // Check the cycles against the row period of LANES lanes
     cycles = pulse_edge - pivot_edge;
     rows = 256 - int'(first);
-    period = (8 - int'(column) / 2 < 2) ? 2 : 8 - int'(column) / 2;
-    $display("lu_bank_tb: column %0d: %0d rows at %0d cycles, piv_valid to cand_valid %0d cycles, fixed %0d (words from %0d every %0d, piv_valid %0d later)",
-      column, rows, period, cycles, cycles - rows * period, xin_start, xin_step, pivot_gap);
-    if (cycles > rows * period + COLUMN_MARGIN) begin
-      fail($sformatf("column %0d took %0d cycles, above %0d", column, cycles, rows * period + COLUMN_MARGIN));
+    period = (16 - int'(column) + LANES - 1) / LANES;
+    if (period < 2) begin
+      period = 2;
+    end
+    exchange_wait = 0;
+    if (command == OP_EXCH_SELF && start_edge + EXCHANGE_SELF_END > pivot_edge) begin
+      exchange_wait = start_edge + EXCHANGE_SELF_END - pivot_edge;
+    end
+    fixed = cycles - rows * period - exchange_wait;
+    $display("lu_bank_tb: column %0d: %0d rows at %0d cycles, piv_valid to cand_valid %0d cycles, fixed %0d after %0d of exchange (words from %0d every %0d, piv_valid %0d later)",
+      column, rows, period, cycles, fixed, exchange_wait, xin_start, xin_step, pivot_gap);
+    if (fixed > FIXED_LIMIT) begin
+      fail($sformatf("column %0d took %0d cycles, above %0d", column, cycles, rows * period + exchange_wait + FIXED_LIMIT));
     end
     cycles_checked++;
+    column_seen[column] = 1'b1;
+    column_rows[column] = rows;
+    column_period[column] = period;
+    column_cycles[column] = cycles;
+    column_fixed[column] = fixed;
+
+    // Check one read and one write a row on every macro from word k div 2
+    for (int macro = 0; macro < 8; macro++) begin
+      int expected;
+      expected = (macro >= int'(column) / 2) ? rows : 0;
+      if (macro_reads[macro] != expected || macro_writes[macro] != expected) begin
+        fail($sformatf("column %0d macro %0d: %0d reads and %0d writes, expected %0d of each",
+          column, macro, macro_reads[macro], macro_writes[macro], expected));
+      end
+    end
     if (check != 0 && (cand_seen_value !== value || cand_seen_row !== 8'(row))) begin
       fail($sformatf("column %0d candidate %h row %0d, expected %h row %0d", column, cand_seen_value, cand_seen_row, value, row));
     end
@@ -499,6 +561,16 @@ module lu_bank_tb;
     end
     if (xout_expect.num() != 0) begin
       fail($sformatf("%0d expected words never came", xout_expect.num()));
+    end
+
+    // Print the column cycles
+    $display("lu_bank_tb: LANES = %0d, FMA_LATENCY = %0d", LANES, FMA_LATENCY);
+    $display("lu_bank_tb:   k  rows  period  cycles  fixed");
+    for (int column = 0; column < 16; column++) begin
+      if (column_seen[column]) begin
+        $display("lu_bank_tb: %3d  %4d  %6d  %6d  %5d", column, column_rows[column], column_period[column],
+          column_cycles[column], column_fixed[column]);
+      end
     end
 
     $display("lu_bank_tb: %0d operations, %0d words, %0d searches, %0d columns, %0d cycle counts checked, %0d errors",
