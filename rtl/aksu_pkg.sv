@@ -3,7 +3,7 @@
 package aksu_pkg;
 
   // FMA lanes in each bank
-  localparam int LANES = 2;
+  localparam int LANES = 3;
 
   // Pipeline depths
   localparam int FMA_LATENCY = 5;
