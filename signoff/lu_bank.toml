@@ -15,23 +15,24 @@ sdc = ["constraints/lu_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/lu_bank.shift.sdc"]
 
-# Partition port budgets, one set for all four orientations
-[[timing.port]]
-name = ["cmd_*", "xin_*", "piv_*"]
-modes = ["func"]
-input_ns = [0.0, 0.861]
-
-[[timing.port]]
-name = ["xout_*", "cand_*", "sts_*"]
-modes = ["func"]
-output_ns = [0.0, 0.861]
-
+# Scan data in shift
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Partition port budgets, one set for all four orientations. Scan data in
+# functional mode and the functional ports in shift keep the same budgets.
+[[timing.port]]
+name = ["cmd_*", "xin_*", "piv_*", "rst_n", "scan_in*"]
+input_ns = [0.0, 0.861]
+
+[[timing.port]]
+name = ["xout_*", "cand_*", "sts_*", "scan_out*"]
+output_ns = [0.0, 0.861]
+
+# Drivers and loads of every port
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
