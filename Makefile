@@ -152,6 +152,9 @@ check-floorplan-selftest:
 	done < tests/cases/check_floorplan/expected_misses.txt
 	@echo "check-floorplan-selftest: PASS"
 
+# Partition back end, after placement
+-include flow/lu_bank.mk
+
 # Top level
 -include flow/aksu_luf.mk
 
