@@ -25,21 +25,22 @@ First review
        arrives near edge 26, or row p is written after the update has read
        it.
      - serious
-     - Bank p mod 4 feeds its own lanes from its read path, delayed to edge
-       11, and the crossbar carries old row k only to bank p mod 4. A
-       same-bank exchange stays inside the bank, p = k exchanges nothing,
-       and update accesses to row p wait for its write.
-     - Directed cases with p and k in different banks, in one bank, and
-       equal, at k = 0 and at a late k, against the reference model. Pivot
-       loop probe.
+     - Bank p mod 4 loads its own lanes' pivot row from its read data, and
+       the crossbar carries old row k only to bank p mod 4. A same-bank
+       exchange stays inside the bank, p = k exchanges nothing, and a bank
+       starts its update only after its last exchange write.
+     - Testbench runs piv_banks, piv_same, piv_diag and workload against the
+       reference model, and the bank's unit bench, all passing. The latency
+       probe measures a pivot loop of 19 cycles at every column.
    * - R2
      - At k = 2 with p = 9, moving only words 1 to 7 leaves L(2,0), L(2,1),
        L(9,0) and L(9,1) behind, so P A differs from L U.
      - serious
      - Both rows move all eight words in every loop. Only the lanes' use of
        the row is shortened.
-     - Random panels with off-diagonal pivots from k = 2 on, compared bit
-       for bit with the model.
+     - Testbench runs piv_banks, piv_same, piv_diag and workload (pivots off
+       the diagonal from k = 2 on), bit for bit with the model, and the
+       bank's unit bench, all passing.
    * - R3
      - At load cycle 256 the entry for row 0, beat 0 gives bank 0 two words,
        but a single 64-bit load path passes one word a cycle. A buffer then
@@ -49,8 +50,9 @@ First review
      - Two load words a cycle, joined after the 4:1 bank select. A 128-bit
        collect register behind each capture register, and one buffer write a
        cycle for the unload.
-     - Workload run with load_cycles and unload_cycles of 4,096, and
-       ``ld_ready`` and ``ul_valid`` never low inside a panel.
+     - Workload run: load_cycles and unload_cycles both 4,096, phase times
+       4,366 and 4,372, and ``ld_ready`` and ``ul_valid`` never low inside
+       a panel.
    * - R4
      - A register with an asynchronous reset maps to DFFASRHQNx1, which has
        no scan input, and the ASAP7 scan flip-flop has no reset pin, so the
@@ -70,9 +72,10 @@ First review
      - Port registers change only at clock edges through the synchronous
        reset. The operand pipeline has no reset and passes words through
        both resets.
-     - Each reset alone in mid-load, mid-factor, mid-unload and mid-AXI
-       transaction, operand traffic checked through both, and an access in
-       the first cycle after each reset ends.
+     - Testbench runs core_reset and axil_reset, both passing: each reset
+       alone in mid-load, mid-factor and mid-unload with AXI requests open,
+       operand traffic checked through both, and an access in the first
+       cycle after each reset ends.
    * - R6
      - The pin channels of the upper SRAM row end at the outer edge, so 556
        signals must pass down the lower pair's 7 um channel, which has 533
@@ -106,22 +109,28 @@ First review
        for each row, so factoring takes about 14,600 cycles, not the 14,000
        that inverse scaling implies.
      - minor
-     - Two lanes. Three lanes need a new row schedule first.
-     - Trial synthesis record that sets the lane count.
+     - A row schedule for any lane count from 1 to 3, in which a row of
+       column k takes max(2, ceil((16 - k) / LANES)) cycles, with at most
+       one even and one odd read and write a step. ``LANES`` = 3 from the
+       trial synthesis.
+     - Trial synthesis record. Workload run, factor_cycles of 14,678 at
+       three lanes (19,782 at two).
    * - R10
      - A column fill and drain of 12 cycles holds only for an FMA of 3
        cycles or fewer.
      - minor
-     - Fill and drain of 4 + 2F + 2 cycles, budgeted at F = 5, for a total
-       of 19,786 cycles.
-     - factor_cycles from the workload run.
+     - The scale runs (F + 1) div T + 1 rows ahead of the updates. The
+       budget takes the fixed cost of each column as measured, 21 to 26
+       cycles at F = 5 and 361 in all, for an upper bound of 14,771.
+     - The bank's unit bench, which checks the cycle count of every column.
+       factor_cycles from the workload run.
    * - R11
      - From the start write to the interrupt a load takes about 4,362 cycles
        and an unload about 4,368, not 4,096.
      - minor
      - load_cycles and unload_cycles count from the first beat to the last,
        and the testbench prints the phase times as well.
-     - Workload run figures.
+     - Workload run: 4,096 and 4,096, phase times 4,366 and 4,372.
    * - R12
      - An ASAP7 clock gate whose test enable is held at 1 passes no edge in
        the timer, so with ``scan_en`` set by case analysis the flow leaves
@@ -142,51 +151,68 @@ Second review
 -------------
 
 A second review of the plan found four more cases after the reset scheme,
-the unload path, the shift timing and the number rules had changed. Their
-fixes are in the specification, and each is still to be shown by a test or
-run.
+the unload path, the shift timing and the number rules had changed. The
+last column gives the outcome of the test or run that covers each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 9 30 18
+   :widths: 5 24 8 23 24 16
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Outcome
    * - S1
      - Reset assertion reaches synchronous-reset registers unsynchronized.
        A synchronizer that clears its stages asynchronously changes the
        reset net between edges, inside the setup window of every register
        that takes it.
      - serious
-     - Each reset pin passes two plain flip-flops in its own domain, so the
-       assertion and the release both arrive at a clock edge. No register
-       has an asynchronous clear.
-     - to be confirmed by test
+     - Fixed in the design from the start of the RTL. Each reset pin passes
+       two plain flip-flops in its own domain (``aksu_reset_sync`` and
+       ``aksu_sync``), and no register has an asynchronous clear.
+     - The reset structure check (``scripts/check_resets.py``) on the
+       synthesized netlists of both levels: no flip-flop with an
+       asynchronous pin, and each reset pin reaching only one flip-flop,
+       its synchronizer's first stage in the top and its port register in
+       the partition. The check was seen to fail on a hand-written bad
+       netlist. Testbench runs core_reset and axil_reset.
+     - holds, all pass
    * - S2
      - Unload loses entries or rate when ``ul_ready`` falls near a buffer
        switch. Bank reads already in flight find the filling buffer full.
      - serious
-     - Bank reads for the unload are issued only against slots reserved in
-       a small FIFO between the collect registers and the buffers, so
-       back-pressure stalls the requests and the rate stays at one beat a
-       cycle.
-     - to be confirmed by test
+     - Fixed in the design. Bank reads for the unload are issued only
+       against entries reserved in a FIFO of 12 entries between the collect
+       registers and the buffers, and three skid entries in front of the
+       ``ul_data`` register keep ``ul_ready`` off the data selects.
+     - The smoke bench (``tests/unit/aksu_luf_smoke_tb.sv``) with one-cycle
+       drops of ``ul_ready`` at buffer positions 254, 255, 0, 1 and 128,
+       and the testbench's random back-pressure runs, each compared bit for
+       bit.
+     - holds, every drop costs exactly one cycle and loses nothing
    * - S3
      - Shift-mode sign-off does not time registers behind clock gates.
      - serious
-     - The flow's shift constraints leave ``scan_en`` free, so those
-       registers are timed and repaired. Sign-off holds ``scan_en`` by case
-       analysis, and its own timer times them.
-     - to be confirmed by test
+     - The flow's shift constraints leave ``scan_en`` free, so that
+       registers behind clock gates are timed and repaired in shift mode.
+       The sign-off constraints hold ``scan_en`` at 1.
+     - The early sign-off run of both levels, which finds no unclocked
+       register in either mode. Shift timing with the flow's constraints is
+       not yet run, since clock tree and hold repair are still to come.
+     - held for a plain static timer, not for the sign-off command, which
+       states that it times registers behind a clock gate whose test
+       enable is held at 1
    * - S4
      - A subnormal in column 0 breaks the rule that a zero pivot has p = k.
        Ranked by its raw bits, a subnormal below row 0 would win over zeros
        and be chosen as a pivot that then reads as zero.
      - minor
-     - The magnitude key of a value with exponent field 0 is 0, and a tie
-       goes to the lowest global row, so a column of zeros and subnormals
-       gives p = k.
-     - to be confirmed by test
+     - Subnormals read as zero in the magnitude compare, and a tie goes to
+       the lowest global row, so every zero pivot has p = k. The reference
+       model follows the rule.
+     - Testbench case zero_pivot, whose column 0 is zero but for
+       0x00000001 in row 7.
+     - holds, p = 0 and no exchange, passes

@@ -116,10 +116,11 @@ set. A start write while a phase runs, with more than one bit set, or while
 the core is in reset is refused with SLVERR and sets START_ERROR.
 
 With both streams kept ready, a load and an unload each move one beat a
-cycle. The first unload beat comes about 256 cycles after the start write,
-once the first stream buffer has filled. A whole panel takes about 28,500
-cycles, or 32 us, from the load's start write to the unload's interrupt
-(estimate), plus your register traffic between the phases.
+cycle. The first unload beat comes a little over 256 cycles after the start
+write, once the first stream buffer has filled. In simulation the three
+phases of the workload panel took 4,366, 14,678 and 4,372 cycles from start
+write to interrupt, 23,416 cycles or about 26 us in all (estimate), to which
+your register traffic between the phases adds.
 
 Scan
 ----
@@ -148,20 +149,22 @@ Hand-off figures
 ----------------
 
 The SRAMs are abstract models (fakeram), so every figure that depends on
-their size, timing or power is an estimate.
+their size, timing or power is an estimate. The latencies and cycle counts
+were measured in simulation, by the testbench's workload run and the latency
+probe. The SLVT share is taken from the placed databases, and the IR drop
+has not been run yet.
 
-===============================  ==========  ==========  ==========
-Figure                           Budget      Limit       Estimate
-===============================  ==========  ==========  ==========
-bank access latency (cycles)     6           7           yes
-pivot loop latency (cycles)      18          20          yes
-load_cycles                      4,096       4,096       yes
-factor_cycles                    19,786      21,000      yes
-unload_cycles                    4,096       4,096       yes
-operand_latency_cycles           2           2           no
-static IR drop, each rail        2.5 + 0.5%  3%          yes
-SLVT share, each level           25%         25%         no
-===============================  ==========  ==========  ==========
+===============================  ==========  ==========  ==========  ========
+Figure                           Budget      Measured    Limit       Estimate
+===============================  ==========  ==========  ==========  ========
+bank access latency (cycles)     6           6           7           yes
+pivot loop latency (cycles)      19          19          20          yes
+load_cycles                      4,096       4,096       4,096       yes
+factor_cycles                    14,771      14,678      21,000      yes
+unload_cycles                    4,096       4,096       4,096       yes
+operand_latency_cycles           2           2           2           no
+static IR drop, each rail        2.5 + 0.5%  not run     3%          yes
+SLVT share, each level           25%         0%          25%         no
+===============================  ==========  ==========  ==========  ========
 
-The measured values, and the sign-off result at each level, are recorded in
-the repository's README and run records.
+The run records hold the results of each flow stage and of sign-off.

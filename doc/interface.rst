@@ -134,7 +134,10 @@ Offset   Name           Access  Content
 =======  =============  ======  =============================================
 
 ``axil_irq`` is high while any bit of ``IRQ_STATUS`` is set whose bit in
-``IRQ_ENABLE`` is set. ``STATUS``, ``SINGULAR_COL`` and ``PIVOT`` show the core's
+``IRQ_ENABLE`` is set. A factor phase clears ``SINGULAR_COL`` and
+STATUS.SINGULAR when it starts and writes ``PIVOT[k]`` when column k is
+pivoted, so until then ``PIVOT[k]`` holds the value of the previous factor
+phase. ``STATUS``, ``SINGULAR_COL`` and ``PIVOT`` show the core's
 state directly, so they follow the core reset.
 
 Responses and conflicts

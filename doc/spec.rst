@@ -46,6 +46,11 @@ column whose pivot has a magnitude key of 0 is neither exchanged nor scaled,
 the factorization still runs to the end, and the first such column is
 recorded in ``SINGULAR_COL``.
 
+``PIVOT[k]`` is written when the pivot of column k is chosen, so during a
+factor phase the registers of the columns not yet reached still hold the
+previous panel's pivots. Only the core reset clears them. ``SINGULAR_COL``
+and the SINGULAR bit of ``STATUS`` are cleared when a factor phase starts.
+
 Number rules
 ------------
 
@@ -108,13 +113,14 @@ Unit                  Contents
 ====================  ========================================================
 SRAM array            eight 256x64 macros, macro m holding columns 2m and
                       2m+1 of the bank's 256 rows (word m of a row)
-FMA lanes             ``LANES`` FP32 FMA lanes of ``FMA_LATENCY`` cycles (2
-                      and 5), both working on one row
+FMA lanes             ``LANES`` FP32 FMA lanes of ``FMA_LATENCY`` cycles (3
+                      and 5), all working on one row
 max-magnitude tree    compares the column k+1 value of each row that the bank
                       updates and keeps the bank's candidate
 bank control          decodes the commands, runs the row loop and owns the
                       SRAM schedule
-port registers        a register next to each partition pin
+port registers        a register next to each partition pin, ``rst_n``
+                      included
 ====================  ========================================================
 
 ``lu_bank`` is instantiated four times with no parameter override, so the
@@ -123,11 +129,13 @@ lane count and the pipeline depths are constants of the package
 modules (``lu_sram_256x64``, ``luf_sram_256x128``, ``aksu_clock_gate``,
 ``aksu_sync`` and ``aksu_reset_sync``).
 
-The lane count moves the area most. Trial synthesis fixes it between 1 and 3.
-Factoring time falls with more lanes, but less than in proportion, because
-every macro that a row touches still needs one read and one write for that
-row. Three lanes would give about 14,600 cycles rather than 14,000, and they
-need a new row schedule first.
+The lane count moves the area most, and any count from 1 to 3 is accepted.
+Synthesis at two lanes counted 13,705 cells per partition, well under the
+estimate of about 21,000, so ``LANES`` is 3, which brings the partition
+nearest the estimate (see Outline). The row schedule serves any count from 1
+to 3. Factoring time falls less than in proportion to the lanes, because a
+row never takes fewer than two cycles (see Row schedule). At two lanes the
+workload run measured 19,782 cycles in simulation (estimate).
 
 Top level
 ~~~~~~~~~
@@ -136,8 +144,9 @@ Top level
 Unit                  Contents
 ====================  ========================================================
 pivot select          4-way compare of the bank candidates in two stages
-reciprocal            FP32 1/x, correctly rounded, in ``RECIP_LATENCY``
-                      pipeline stages, at most 13
+reciprocal            FP32 1/x, correctly rounded, by a radix-4 digit
+                      recurrence, valid ``RECIP_LATENCY`` (9) edges after
+                      the edge that samples its start, at most 12
 crossbar              4x4 crossbar of 64-bit words, with a capture register
                       behind a 4:1 bank select at each output, the two load
                       words joined after that select, and a 128-bit unload
@@ -145,7 +154,8 @@ crossbar              4x4 crossbar of 64-bit words, with a capture register
 sequencer             load, factor and unload phases, the column loop, bank
                       commands, pivot indices and the singular column
 stream buffers        two 256x128 macros that ping-pong the load and unload
-                      streams, and the unload FIFO in front of them
+                      streams, the unload FIFO of 12 entries in front of
+                      them and three skid entries behind them
 register file         AXI4-Lite slave in the ``axil_clk`` domain
 operand pipeline      two register stages on the 528-bit operand bus, without
                       reset
@@ -180,21 +190,58 @@ so the read must be captured at the next edge.
 Row schedule
 ~~~~~~~~~~~~
 
-For column k a bank updates its rows one at a time. Both lanes take one
-element a cycle from the same row, so a row with m = 16 - k elements (the
-scale of column k and the 15 - k updates) takes ceil(m/2) cycles. Words k div
-2 to 7 of the row are read once and written once. The bank control places
-each write-back in a cycle in which its macro is not read. The lanes scale
-rows ahead of their updates, by as many rows as the FMA latency needs, so an
-update never waits for its L value.
+For column k a bank works through its rows one at a time, from its first
+row below row k. A row takes T(k) cycles, which are its steps::
 
-For k of 14 and 15 the whole part of the row lies in word 7. Its read and its
-write on macro 7 take two cycles a row, one more than the lanes need.
+    T(k) = max(2, ceil((16 - k) / LANES))
 
-In an exchange a bank reads word w of a row at edge 4 + w after its command
-and writes each arriving word into its macro. Where rows p and k lie in one
-bank, macro m reads row p and then row k on consecutive edges. Every update
-access to row p waits until the exchange write into row p is done.
+In step s the lanes take the consecutive columns k + LANES s onward, one
+column each, and a lane whose column lies beyond 15 is idle. Lane 0 differs
+in step 0, where it scales column k of the row D rows ahead, so the L of
+every row is ready before its update needs it. With F the FMA latency::
+
+    D = (F + 1) div T(k) + 1
+
+This makes D T(k) greater than the F + 1 edges from a lane's operands to its
+captured result. A column thus runs for (rows + D) T(k) cycles, because the
+scale starts D rows ahead of the updates. For k = 15 nothing is left to
+update, and the bank only scales.
+
+=========  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+k          0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
+T(k)       6   5   5   5   4   4   4   3   3   3   2   2   2   2   2   2
+D          2   2   2   2   2   2   2   3   3   3   4   4   4   4   4   --
+=========  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+The table is for ``LANES`` = 3 and F = 5. The row periods add up to 54 over
+the 16 columns. A row never takes fewer than two cycles, because every macro
+that it touches takes one read and one write for that row, so from k = 13 on
+the lanes have cycles to spare.
+
+Each step reads the words whose low column lies among its columns, and step 0
+also reads word k div 2 of the row being scaled. A step spans at most three
+consecutive columns, so it reads at most one even and one odd macro. Where k
+is even, column k + 1 of a row lies in the word that was read when the row
+was scaled, so that word is kept in a small queue and not read again.
+
+The results are joined into at most one even and one odd write a cycle, into
+the words that the step read. Each result is held for one cycle, so that a
+word whose two columns fall in consecutive steps is written whole. Every
+macro is written exactly 11 edges after its read. A macro is read at most
+once in a row, at the same step of every row, so a write could only meet a
+read if the row period divided that distance. The distance is therefore the
+least prime that is at least F + 6, the shortest that the path from read to
+write allows, and greater than the longest row period. No row period from 2
+to 6 divides 11.
+
+In an exchange a bank reads word w of a row in step w after its command, and
+writes every word that arrives on xin with ``xin_write`` set into its macro.
+Where rows p and k lie in one bank, macro m reads row p in step m and row k
+in step m + 1, writes old row k's word into row p in step m + 4 and the pivot
+word into row k in step m + 12, so the exchange ends in step 19. A bank
+starts its update only when it holds the eight pivot words and the
+reciprocal and has issued its last exchange write, so no update access meets
+an exchange write.
 
 Rates
 ~~~~~
@@ -228,15 +275,25 @@ and 3 in turn. An entry holds words 2q and 2q+1 of one row, which the bank
 writes into two different macros.
 
 During an unload the banks fill one buffer while the other drains to the
-stream. A bank read for the unload is issued only against a slot that it
-reserves in a small FIFO between the collect registers and the buffers, and
-the slot is released when its entry moves into a buffer. When ``ul_ready`` is
-low the draining buffer stops, the filling buffer becomes full, the FIFO
-stops draining and the sequencer stops issuing reads. An entry already in
-flight always has its slot, so back-pressure near a buffer switch stalls the
-requests and never drops or overwrites an entry. The FIFO must hold enough
-slots to cover the time from a read request to its entry, so that with
-``ul_ready`` high the unload keeps one beat a cycle.
+stream. Between the collect registers and the buffers lies a FIFO of 12
+entries of 128 bits. The sequencer issues a bank read for the unload only
+against an entry that it reserves in the FIFO, and the entry is released
+when it moves into a buffer. When ``ul_ready`` is low the draining buffer
+stops, the filling buffer becomes full, the FIFO stops draining and the
+sequencer stops issuing reads. An entry in flight always has its place, so
+back-pressure near a buffer switch stalls the reads and never drops or
+overwrites an entry. The FIFO must cover the time from a reservation to the
+release of its entry. In simulation 11 entries were the fewest that kept an
+unload at 4,096 cycles, and 10 entries gave 4,480.
+
+Three skid entries lie between the buffers' read data and the ``ul_data``
+register. A buffer read is issued on registered state alone, and only when a
+skid entry is sure to be free for its data whatever the stream does in the
+meantime. ``ul_ready``, which arrives late in the cycle, therefore reaches
+only the clock enable of the ``ul_data`` register and the queue's counters,
+never a data select or a buffer read. A one-cycle drop of ``ul_ready`` costs exactly one cycle and
+loses no beat. This was measured in simulation with drops at buffer
+positions 254, 255, 0, 1 and 128.
 
 Cycle budgets
 -------------
@@ -265,85 +322,100 @@ Edge  Level     Register loaded
 6     top       crossbar capture register, after the 4:1 bank select
 ====  ========  ==========================================================
 
-Edges 0 to 1 and 5 to 6 are bank hops. The spare cycle cannot be given to
-the hops. The pivot loop crosses four hops and has two cycles to spare, so a
-stage in every hop would break it.
+The latency probe measured 6 cycles in simulation on every read of an
+unload, in every bank. Edges 0 to 1 and 5 to 6 are bank hops. The spare
+cycle cannot be given to the hops. The pivot loop crosses four hops in a row
+with one cycle to spare, so a stage in every hop would break it.
 
 Pivot loop
 ~~~~~~~~~~
 
-The pivot loop takes 18 cycles against the specification's limit of 20,
-from the last bank's candidate leaving its partition to the pivot row and
-the reciprocal at every lane.
+The pivot loop runs from the last bank's candidate leaving its partition to
+the pivot row and the reciprocal at the lanes of every bank. It takes 19
+cycles against the specification's limit of 20.
 
-====  ==================================================================
-Edge  Event
-====  ==================================================================
-0     last bank's candidate in its cand port register
-1     four candidates captured in the top
-3     pivot value, p and its bank registered after two compare stages,
-      row request issued, reciprocal started
-9     first pivot row word at the crossbar output
-10    first word in the xin port registers
-11    first word in every lane's U register
-16    reciprocal ready at the latest (13 cycles)
-18    eighth word and the reciprocal at every lane
-19    last exchange write
-====  ==================================================================
+========  ==============================================================
+Edge      Event
+========  ==============================================================
+0         last bank's candidate in its cand port register
+1         four candidates captured in the top
+2         first compare stage, banks 0 and 1 and banks 2 and 3
+3         p, the pivot value, its zero flag and the exchange commands
+          registered, ``PIVOT[k]`` written, reciprocal started
+4         commands in the banks' cmd port registers
+8 to 15   words 0 to 7 in the xout port registers of the sending banks
+9 to 16   words 0 to 7 in the crossbar capture registers
+10 to 17  words 0 to 7 in the xin port registers of the receiving banks
+11 to 18  words 0 to 7 in the lanes' pivot register of the receiving
+          banks
+13        reciprocal valid, held in the top for the broadcast
+17        ``piv_valid`` registered in the top
+18        piv port registers in the banks
+19        reciprocal in the lanes' register, last exchange write between
+          banks
+========  ==============================================================
+
+The latency probe measured 19 cycles in simulation at every k of the
+workload, piv_same and piv_diag cases (estimate).
 
 Both rows move all eight words in every loop, because the exchange covers
 the L columns as well. The lanes skip the words they do not need.
 
 The exchange uses each crossbar port once. Bank p mod 4 sends the pivot row
-to the other three banks and feeds its own lanes from its read data
-register, delayed to reach them at edge 11 like the others. Bank k mod 4
-sends old row k to bank p mod 4, which writes it into row p, and writes the
-arriving pivot row into row k. Where p and k lie in one bank the exchange
-stays inside it. Where p = k, as with every zero pivot, nothing is exchanged.
+to the other three banks and loads its own lanes' pivot register from its
+read data register, word w at edge 8 + w, three edges before the other
+banks. Bank k mod 4 sends old row k to bank p mod 4, which writes it into
+row p, and writes the arriving pivot row into row k. Where p and k lie in
+one bank, the exchange stays inside it and ends after the loop (see Row
+schedule), so that bank starts its update a few cycles after the others.
+Where p = k, as with every zero pivot, nothing is exchanged, and bank
+k mod 4 only sends the pivot row.
 
-The reciprocal has 13 cycles from edge 3 and two more for the broadcast to
-the lanes, so ``RECIP_LATENCY`` must not exceed 13.
+The reciprocal must be valid by edge 16 to be in the broadcast register at
+edge 17, so ``RECIP_LATENCY`` may be at most 12. An assertion in the
+sequencer checks it.
 
 Factoring
 ~~~~~~~~~
 
 Factoring is timed from the ``CTRL`` write that starts it to ``axil_irq``.
-With F the FMA latency, each column ends with a fill and drain of 4 + 2F + 2
-cycles, from the first row's read to the next column's candidate. The read
-path to the lanes takes 4 cycles. The first updates wait F cycles for the
-first scale, and the last row's updates take F cycles more. The compare and
-the candidate register take the last 2. The pivot loops are budgeted at
-the limit of 20 cycles, which covers the exchange write at edge 19.
+The column 0 search reads one row a cycle, and each bank pulses its
+candidate 261 cycles after its command. Every column then takes its pivot
+loop, rows x T(k) cycles of update, and a fixed cost, counted from
+``piv_valid`` to the last ``cand_valid`` beyond rows x T(k). The fixed cost
+is made up of the start of the update, the D T(k) cycles by which the scale
+runs ahead, the 11 edges from the last row's read to its write, and the
+candidate's port register, so it grows with F. At F = 5 the bank's unit
+bench measured it in simulation as 21 to 26 cycles a column, and 14 at
+k = 15, where nothing is updated.
 
 ===========================================================  ==========
 Part                                                         Cycles
 ===========================================================  ==========
 column 0 search, in every bank at once, 256 rows             256
-updates for k = 0 to 13, 256 rows x 70 (sum of ceil(m/2))    17,920
-updates for k = 14 and 15, 256 rows x 2 cycles x 2           1,024
+updates, 256 rows x 54 (the sum of T(k))                     13,824
+fixed cost of the 16 columns, measured at F = 5              361
 pivot loops, 16 x 20                                         320
-fill and drain, 16 x (4 + 2F + 2) at F = 5                   256
 start write and interrupt crossing                           10
-total with ``LANES`` = 2 and F = 5                           19,786
+total with ``LANES`` = 3 and F = 5                           14,771
 ===========================================================  ==========
 
-Rows at or above row k drop out of the update, so the 256-row figures are
-upper bounds. The total is 1,214 cycles, or 6%, under the
-specification's limit of 21,000. If that margin is lost, three reserves
-remain: a column 0 search during the load (256 cycles), a candidate row
-register in each bank that saves the SRAM read in every pivot loop, and lanes
-that take alternate rows.
+Rows at or above row k drop out of the update, and a pivot loop takes less
+than its 20 cycles, so the total is an upper bound. It is 6,229 cycles, or
+30%, under the specification's limit of 21,000. The workload run measured
+factor_cycles of 14,678 in simulation (estimate).
 
 Load and unload
 ~~~~~~~~~~~~~~~
 
 Load and unload take 4,096 cycles each, counted from the first beat to the
 last with the other side always ready, so the stream never stalls. A phase
-takes longer than its beats. A load takes about 4,362 cycles from the start
-write to the interrupt, because the last buffer drains into the banks in the
-256 cycles after the last beat. An unload takes about 4,368, because the
-first buffer fills in the 256 cycles before the first beat, after the first
-bank access. Both also include the start write and the interrupt crossing.
+takes longer than its beats. The load phase ends only after the last buffer
+has drained into the banks, in the 256 cycles after the last beat. The
+unload phase fills the first buffer in the 256 cycles before the first beat.
+With the start write and the interrupt crossing, the workload run measured
+4,366 cycles for the load phase and 4,372 for the unload phase in
+simulation.
 
 The operand bus has exactly two register stages, so a word at ``opnd_in``
 appears at ``opnd_out`` two edges later.
@@ -379,7 +451,8 @@ Each reset pin passes through two plain flip-flops in its own clock domain
 clock edge, one to three cycles after the pin changes. Every other register,
 port registers included, takes the synchronizer's output as a synchronous
 reset. The partitions take the top's synchronized core reset at their
-``rst_n`` port.
+``rst_n`` port and register it once, so the banks act on the core reset one
+cycle after the top.
 
 No register has an asynchronous clear, and the synchronizer has none either.
 An asynchronous assertion at the synchronizer would reach the reset logic of
@@ -395,8 +468,11 @@ stages are the only registers left off the scan chains, and a reset pin
 cannot disturb the chains in shift.
 
 Each reset acts on its own domain. No port accepts or offers a transfer
-while the logic behind it is in reset. Aksu-LUF interface, section Resets,
-lists the full effect of each reset. Across the domains:
+while the logic behind it is in reset. ``ld_ready``, ``ul_valid``, every AXI
+ready and valid and ``axil_irq`` are gated by the synchronized reset of their
+domain, so they are low from the first cycle in which the internal reset is
+asserted. Aksu-LUF interface, section Resets, lists the full effect of each
+reset. Across the domains:
 
 =======================  =====================================================
 Reset asserted alone     Effect seen from the other domain
@@ -435,11 +511,14 @@ Clock gates are ASAP7 ICG cells behind ``aksu_clock_gate``. The test enable
 of every gate is ``scan_en``, so every gated clock runs in shift.
 
 An ASAP7 clock gate whose test enable is held at 1 passes no clock edge in
-the layout flow's timer. With ``scan_en`` set by case analysis, the registers
-behind the gates would go untimed and unrepaired in shift. The shift
-constraints of the flow therefore leave ``scan_en`` free. Sign-off holds
-``scan_en`` at 1 by case analysis, and its own timer still times those
-registers.
+a plain static timer. With ``scan_en`` set by case analysis, such a timer
+would leave the registers behind the gates untimed and unrepaired in shift.
+The shift constraints of the layout flow therefore leave ``scan_en`` free and
+time it as a scan input, and a flat timing of shift mode must use them as
+well. The sign-off constraints hold ``scan_en`` at 1 by case analysis,
+because the sign-off timer does time the registers behind a gate whose test
+enable is held at 1. Its early run of both levels finds no unclocked
+register in either mode.
 
 Floorplan
 ---------
@@ -447,8 +526,10 @@ Floorplan
 Outline
 ~~~~~~~
 
-The sizes start from an estimate of 0.16 um2 for each standard cell, which
-the first synthesis replaces. The outline is fixed at RTL freeze.
+The sizes below start from an estimate of 0.16 um2 for each standard cell.
+At three lanes synthesis gives 19,917 cells per partition and 14,201 in the
+top, both under the cell counts of the table. The outline is fixed at RTL
+freeze from the synthesized area.
 
 ========================================  ======================  ==========
 Item                                      Basis                   Area (um2)
@@ -610,34 +691,38 @@ Measured figures
 ----------------
 
 A sustained workload run of the testbench prints the first four figures
-below, with the load and unload phase times. Probes in the simulation give
-the two latencies. Every figure except the operand latency rests on the
-SRAM models and is an estimate.
+below, with the load and unload phase times. The latency probe gives the
+two latencies. All were measured in simulation on the current RTL. Every
+figure except the operand latency rests on the SRAM models and is an
+estimate.
 
-======================  ======================================  ======  =======
-Figure                  Definition                              Budget  Limit
-======================  ======================================  ======  =======
-load_cycles             ``clk`` cycles from the edge that       4,096   4,096
-                        transfers the first load beat to the
-                        edge that transfers the last, both
-                        counted, with ``ld_valid`` held high
-factor_cycles           ``clk`` cycles from the edge at which   19,786  21,000
-                        the ``CTRL`` write that starts
-                        factoring completes both handshakes to
-                        the edge at which ``axil_irq`` rises
-                        with FACTOR_DONE enabled
-unload_cycles           as load_cycles, for the unload stream   4,096   4,096
-                        with ``ul_ready`` held high
-operand_latency_cycles  ``clk`` edges from a word at            2       2
+======================  ================================  ======  ========  =======
+Figure                  Definition                        Budget  Measured  Limit
+======================  ================================  ======  ========  =======
+load_cycles             ``clk`` cycles from the edge      4,096   4,096     4,096
+                        that transfers the first load
+                        beat to the edge that transfers
+                        the last, both counted, with
+                        ``ld_valid`` held high
+factor_cycles           ``clk`` cycles from the edge at   14,771  14,678    21,000
+                        which the ``CTRL`` write that
+                        starts factoring completes both
+                        handshakes to the edge at which
+                        ``axil_irq`` rises with
+                        FACTOR_DONE enabled
+unload_cycles           as load_cycles, for the unload    4,096   4,096     4,096
+                        stream with ``ul_ready`` held
+                        high
+operand_latency_cycles  ``clk`` edges from a word at      2       2         2
                         ``opnd_in`` to the same word at
-                        ``opnd_out``, printed as its least and
-                        greatest value in the run, which must
-                        both be 2
-bank access latency     edges from the sequencer's request      6       7, all
-                        register to the word in the crossbar            equal
-                        capture register
-pivot loop latency      edges from the last candidate in its    18      20
-                        cand port register to the last pivot
-                        row word and the reciprocal at every
-                        lane
-======================  ======================================  ======  =======
+                        ``opnd_out``, printed as its
+                        least and greatest value in the
+                        run, which must both be 2
+bank access latency     edges from the sequencer's        6       6, all    7, all
+                        request register to the word in           equal     equal
+                        the crossbar capture register
+pivot loop latency      edges from the last candidate in  19      19        20
+                        its cand port register to the
+                        last pivot row word and the
+                        reciprocal at every lane
+======================  ================================  ======  ========  =======
