@@ -121,7 +121,7 @@ First review
      - minor
      - The scale runs (F + 1) div T + 1 rows ahead of the updates. The
        budget takes the fixed cost of each column as measured, 21 to 26
-       cycles at F = 5 and 361 in all, for an upper bound of 14,771.
+       cycles at F = 5 and 361 in all, for an upper bound of 14,776.
      - The bank's unit bench, which checks the cycle count of every column.
        factor_cycles from the workload run.
    * - R11
@@ -216,3 +216,49 @@ last column gives the outcome of the test or run that covers each.
      - Testbench case zero_pivot, whose column 0 is zero but for
        0x00000001 in row 7.
      - holds, p = 0 and no exchange, passes
+
+Review of the three-lane schedule
+---------------------------------
+
+The change from two to three lanes was reviewed on paper against the
+requirements and the specification alone. The review worked the schedule
+for k = 0, 1, 7, 12, 13, 14 and 15, rows near ``piv_first``, exchanges in
+two banks and in one bank, and a zero pivot, and found the single-port rule,
+the L and U timing, the write-back of columns below k and the candidate rule
+to hold at three lanes. The faults it showed were in the specification's
+text, and the specification now carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With one lane, row periods reach 16, so a write 11 edges after its
+       read meets the next row's read on the same macro (k = 5: macro 2 at
+       P(n) + 11 = P(n + 1)).
+     - minor
+     - The distance is 17 with one lane. One lane would take about 35,000
+       cycles of factoring, so only two and three lanes serve the engine.
+     - Bank unit bench at one, two and three lanes, bit for bit with the
+       reference model, with its check of the SRAM pins for a read and a
+       write on one macro.
+   * - T2
+     - Where k is even, the rule that results are written into the words
+       that the step read would write word k div 2 of the scaled row and
+       lose column k + 1 of the row being updated.
+     - minor
+     - The specification states that for even k nothing is written at
+       scale time, and L(i,k) is held until word k div 2 is written with the
+       row's own updates.
+     - Bank unit bench, columns 0 to 15.
+   * - T3
+     - The factoring budget counted the column 0 search as 256 cycles,
+       while the bank pulses its candidate after 261.
+     - minor
+     - The budget is 14,776 cycles, 6,224 under the limit.
+     - Testbench workload run, 14,678 cycles.

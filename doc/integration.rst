@@ -160,7 +160,7 @@ Figure                           Budget      Measured    Limit       Estimate
 bank access latency (cycles)     6           6           7           yes
 pivot loop latency (cycles)      19          19          20          yes
 load_cycles                      4,096       4,096       4,096       yes
-factor_cycles                    14,771      14,678      21,000      yes
+factor_cycles                    14,776      14,678      21,000      yes
 unload_cycles                    4,096       4,096       4,096       yes
 operand_latency_cycles           2           2           2           no
 static IR drop, each rail        2.5 + 0.5%  not run     3%          yes

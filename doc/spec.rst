@@ -226,13 +226,19 @@ was scaled, so that word is kept in a small queue and not read again.
 
 The results are joined into at most one even and one odd write a cycle, into
 the words that the step read. Each result is held for one cycle, so that a
-word whose two columns fall in consecutive steps is written whole. Every
-macro is written exactly 11 edges after its read. A macro is read at most
+word whose two columns fall in consecutive steps is written whole. Where k is
+even, word k div 2 of a row holds L(i,k) and column k + 1, so nothing is
+written when the row is scaled: L(i,k) is held from its scale until the word
+is written with the row's own updates. Where k is odd, word k div 2 holds
+column k - 1 unchanged and L(i,k), and is written with the scaled row. Every
+macro is written exactly 11 edges after its read (17 with one lane, whose row
+periods reach 16). A macro is read at most
 once in a row, at the same step of every row, so a write could only meet a
 read if the row period divided that distance. The distance is therefore the
 least prime that is at least F + 6, the shortest that the path from read to
 write allows, and greater than the longest row period. No row period from 2
-to 6 divides 11.
+to 6 divides 11. With one lane the factoring would take about 35,000 cycles,
+beyond the limit, so only two and three lanes serve the engine.
 
 In an exchange a bank reads word w of a row in step w after its command, and
 writes every word that arrives on xin with ``xin_write`` set into its macro.
@@ -392,12 +398,12 @@ k = 15, where nothing is updated.
 ===========================================================  ==========
 Part                                                         Cycles
 ===========================================================  ==========
-column 0 search, in every bank at once, 256 rows             256
+column 0 search, in every bank at once, to the candidate      261
 updates, 256 rows x 54 (the sum of T(k))                     13,824
 fixed cost of the 16 columns, measured at F = 5              361
 pivot loops, 16 x 20                                         320
 start write and interrupt crossing                           10
-total with ``LANES`` = 3 and F = 5                           14,771
+total with ``LANES`` = 3 and F = 5                           14,776
 ===========================================================  ==========
 
 Rows at or above row k drop out of the update, and a pivot loop takes less
@@ -704,7 +710,7 @@ load_cycles             ``clk`` cycles from the edge      4,096   4,096     4,09
                         beat to the edge that transfers
                         the last, both counted, with
                         ``ld_valid`` held high
-factor_cycles           ``clk`` cycles from the edge at   14,771  14,678    21,000
+factor_cycles           ``clk`` cycles from the edge at   14,776  14,678    21,000
                         which the ``CTRL`` write that
                         starts factoring completes both
                         handshakes to the edge at which
