@@ -152,6 +152,28 @@ check-floorplan-selftest:
 	done < tests/cases/check_floorplan/expected_misses.txt
 	@echo "check-floorplan-selftest: PASS"
 
+# The top's check must fail on a top-level floorplan that breaks its targets
+check-floorplan-selftest-aksu_luf:
+	@echo "check-floorplan-selftest-aksu_luf: running the check on a bad top-level floorplan"
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_floorplan.py tests/cases/check_floorplan/bad_top.def \
+	    --lef tests/cases/check_floorplan/bad_top_bank.lef \
+	    --flow-script tests/cases/check_floorplan/bad_top_layers.tcl > $(BUILD)/check_floorplan_selftest_aksu_luf.log; then \
+	  cat $(BUILD)/check_floorplan_selftest_aksu_luf.log; \
+	  echo "check-floorplan-selftest-aksu_luf: FAIL, the bad floorplan passed"; \
+	  exit 1; \
+	fi
+	@cat $(BUILD)/check_floorplan_selftest_aksu_luf.log
+	@grep -v '^#' tests/cases/check_floorplan/expected_top_misses.txt | while read -r item; do \
+	  if grep -q "^$$item  *MISS" $(BUILD)/check_floorplan_selftest_aksu_luf.log; then \
+	    echo "check-floorplan-selftest-aksu_luf: caught $$item"; \
+	  else \
+	    echo "check-floorplan-selftest-aksu_luf: FAIL, $$item not caught"; \
+	    exit 1; \
+	  fi; \
+	done
+	@echo "check-floorplan-selftest-aksu_luf: PASS"
+
 # Partition back end, after placement
 -include flow/lu_bank.mk
 
@@ -225,6 +247,6 @@ bench-aksu_luf:
 
 # Continuous integration. Level fragments and later checks add their
 # targets to CI_TARGETS before this point.
-CI_TARGETS += model-test cases-check unit probe check-floorplan-selftest check-resets-selftest \
-  ci-lu_bank equiv-lu_bank early-lu_bank ci-aksu_luf early-aksu_luf check-resets bench-lu_bank bench-aksu_luf
+CI_TARGETS += model-test cases-check unit probe check-floorplan-selftest check-floorplan-selftest-aksu_luf check-resets-selftest \
+  ci-lu_bank equiv-lu_bank early-lu_bank ci-aksu_luf check-floorplan-aksu_luf early-aksu_luf check-resets bench-lu_bank bench-aksu_luf
 ci: $(CI_TARGETS)
