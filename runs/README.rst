@@ -17,4 +17,5 @@ Run  Commit   Stage reached        WNS    TNS    Hold  Overflow   DRC  Cells   A
 003  9584c5e  top placement        -9.9   -34.2  --    --         --   19,610  84,436 (die)   003
 003  9584c5e  flat, placed         -8.0   -11.2  -8.3  --         --   --      --             003
 004  9584c5e  RTL simulation       --     --     --    --         --   --      --             004
+005  c31f57a  mutants, two levels  --     --     --    --         --   --      --             005
 ===  =======  ===================  =====  =====  ====  =========  ===  ======  =============  ======
