@@ -54,7 +54,7 @@
   "plusargs": [
    "+test=workload",
    "+test=cases +cases=piv_banks,piv_same,piv_diag,scaled",
-   "+test=cases +cases=ties,zero_pivot,zero_late,special,inf_products",
+   "+test=cases +cases=ties,zero_pivot,zero_late,special,inf_products,lane_corners",
    "+test=cases +cases=workload +stall=45 +stall_run=16 +seed=7",
    "+test=cases +cases=piv_same +stall=30 +seed=3",
    "+test=axi",

@@ -833,6 +833,127 @@ def case_inf_products():
     return panel, result, pivots, singular, notes
 
 
+def mantissa(bits):
+    return (bits & FRACTION) | HIDDEN
+
+
+def product_scale(a, b):
+    # Weight of the last bit of the 48-bit product of a and b
+    return Fraction(2) ** (exponent(a) + exponent(b) - 300)
+
+
+def near_tie_operands(rand, a):
+    # Give b and c so that a * b + c lies just below a rounding tie, where c
+    # sits 70 to 73 binades below the product's top bit and its lowest set
+    # bit is the only one of it that falls below the product's last bit.
+    # Without that bit the difference is an exact tie, which rounds to even
+    # away from the true result.
+    choices = []
+    for shift in range(70, 74):
+        low_bits = shift - 50
+        for top in range(1 << (23 - low_bits), 1 << (24 - low_bits)):
+            c_mantissa = (top << low_bits) | (1 << (shift - 70))
+            for round_bit in (23, 22):
+                modulus = 1 << (round_bit + 2)
+                target = (3 << round_bit) + top
+                b_mantissa = target * pow(mantissa(a), -1, modulus) % modulus
+                if not HIDDEN <= b_mantissa <= HIDDEN | FRACTION:
+                    continue
+                if (mantissa(a) * b_mantissa).bit_length() == round_bit + 25:
+                    choices.append((shift, c_mantissa, b_mantissa))
+    assert choices, hex(a)
+    shift, c_mantissa, b_mantissa = rand.choice(choices)
+    b = pack(rand.getrandbits(1), 127, b_mantissa & FRACTION)
+    c_sign = 1 - ((a ^ b) >> 31)
+    c = pack(c_sign, exponent(a) + exponent(b) - 100 - shift, c_mantissa & FRACTION)
+    truncated = c & ~((1 << (shift - 50)) - 1)
+    assert fma32(a, b, c) != fma32(a, b, truncated)
+    return b, c
+
+
+def cancelling_operands(rand, a):
+    # Give b and c so that a * b + c keeps only the product's bits 21 and
+    # below, which is exact
+    while True:
+        b_mantissa = HIDDEN | rand.getrandbits(23)
+        product = mantissa(a) * b_mantissa
+        kept = 24 if product.bit_length() == 48 else 23
+        rest = product & ((1 << kept) - 1)
+        if 1 << 21 <= rest < 1 << 22:
+            break
+    b = pack(rand.getrandbits(1), 127, b_mantissa & FRACTION)
+    c_sign = 1 - ((a ^ b) >> 31)
+    c = pack(c_sign, exponent(a) + exponent(b) - 150 + kept, (product >> kept) & FRACTION)
+    result = fma32(a, b, c)
+    assert abs(exact_value(result)) == rest * product_scale(a, b)
+    return b, c
+
+
+def case_lane_corners():
+    rng = np.random.default_rng(1011)
+    rand = random.Random(1011)
+    panel = uniform_panel(rng)
+
+    # Plant the pivot 2.0 at k = 0, so that L is exactly half the stored value
+    first = 301
+    panel[first, 0] = bits(2.0)
+    panel[first, 1] = bits(0.5)
+
+    # Plant the pivot of k = 1, whose U comes straight from its updates at
+    # k = 0, so that no later step can hide a rounding error there. With
+    # three lanes, lane 2 takes columns 2, 5 and 8 and lane 1 takes columns
+    # 4, 7 and 10.
+    second = 402
+    x = pack(rand.getrandbits(1), 126, rand.getrandbits(22) << 1 | 1)
+    panel[second, 0] = x
+    panel[second, 1] = bits(64.0)
+    minus_l = fma32(x, recip32(bits(2.0)), SIGN) ^ SIGN
+    tie_columns = (2, 5, 8)
+    cancel_columns = (4, 7, 10)
+    for column in tie_columns:
+        panel[first, column], panel[second, column] = near_tie_operands(rand, minus_l)
+    for column in cancel_columns:
+        panel[first, column], panel[second, column] = cancelling_operands(rand, minus_l)
+
+    # Carry +infinity into column 11 with the pivot row of k = 9. Row 704
+    # meets it with -L > 0 and its own -infinity, so its U(10, 11) is NaN,
+    # and every row has NaN in column 11 after k = 10.
+    ninth = 603
+    tenth = 704
+    plant_late(panel, ninth, 9, 512.0)
+    panel[ninth, 11] = POSITIVE_INFINITY
+    plant_late(panel, tenth, 10, 1024.0)
+    panel[tenth, 9] = bits(-0.75)
+    panel[tenth, 11] = SIGN | POSITIVE_INFINITY
+
+    result, pivots, singular, operations, kept = factor_traced(panel)
+    assert pivots[:2] == [first, second] and pivots[9:11] == [ninth, tenth]
+    assert pivots[11:] == list(range(11, COLS))
+    assert singular is None
+    for column in tie_columns + cancel_columns:
+        assert result[1, column] == fma32(minus_l, int(panel[first, column]), int(panel[second, column]))
+    assert result[10, 11] == CANONICAL_NAN
+
+    # Check that the NaN pivot of k = 11 makes every L NaN, and that row 12,
+    # in bank 0, takes column 13 on lane 2 with finite U and A and keeps the
+    # NaN as U(12, 13)
+    found = [operation for operation in operations
+             if operation.kind == "update" and operation.step == 11 and operation.row == 12 and operation.column == 13]
+    assert len(found) == 1
+    update = found[0]
+    assert update.a & MAGNITUDE == CANONICAL_NAN and is_normal(update.b) and is_normal(update.c)
+    assert result[12, 13] == CANONICAL_NAN
+
+    notes = [f"k = 0: p = {first}, pivot 2.0; k = 1: p = {second}",
+             f"U(1, {tie_columns}) rounded from a difference just below a tie, on lane 2",
+             f"U(1, {cancel_columns}) left with 22 bits after cancellation, on lane 1",
+             f"k = 9: p = {ninth} with +infinity in column 11; k = 10: p = {tenth}, U(10, 11) NaN "
+             "from opposite infinities on lane 2",
+             "k = 11: NaN pivot, p = 11; U(12, 13) NaN from a NaN L on lane 2 of bank 0",
+             f"{sum(1 for word in result.reshape(-1).tolist() if word == CANONICAL_NAN)} words of the result are NaN"]
+    return panel, result, pivots, singular, notes
+
+
 PANELS = {
     "workload": case_workload,
     "piv_banks": case_piv_banks,
@@ -844,6 +965,7 @@ PANELS = {
     "special": case_special,
     "scaled": case_scaled,
     "inf_products": case_inf_products,
+    "lane_corners": case_lane_corners,
 }
 
 
