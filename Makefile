@@ -238,15 +238,28 @@ check-resets-selftest:
 	  "$$(grep -c . tests/cases/check_resets/expected_misses.txt)" || { echo "check-resets-selftest: FAIL, a miss was not reported"; exit 1; }
 	@echo "check-resets-selftest: PASS"
 
-# RTL, testbench and mutants by the sign-off command, each level in its own folder
+# Scan shift through every chain, on the stitched netlists of both levels
+SCAN_TOP_NETLIST ?= $(BUILD)/aksu_luf/4_detail_place.v
+SCAN_BANK_NETLIST ?= $(BUILD)/lu_bank/4_detail_place.v
+.PHONY: scan-sim xprop-sim
+scan-sim:
+	python3 tests/scan/run_scan.py $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST) --out $(BUILD)/scan --jobs $(THREADS)
+
+# No control output unknown after either reset, in four states from power-up
+xprop-sim:
+	@mkdir -p $(BUILD)/xprop
+	$(call simulate,tests/xprop/reset_xprop_tb.f,reset_xprop_tb,1) 2>&1 | tee $(BUILD)/xprop/reset_xprop.log
+	grep -q '^XPROP PASS' $(BUILD)/xprop/reset_xprop.log
+
+# RTL, testbench, coverage and mutants by the sign-off command, each level in its own folder
 bench-lu_bank:
-	signoff run signoff/lu_bank.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_bench/lu_bank -j $(THREADS)
+	signoff run signoff/lu_bank.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench/lu_bank -j $(THREADS)
 
 bench-aksu_luf:
-	signoff run signoff/aksu_luf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_bench/aksu_luf -j $(THREADS)
+	signoff run signoff/aksu_luf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench/aksu_luf -j $(THREADS)
 
 # Continuous integration. Level fragments and later checks add their
 # targets to CI_TARGETS before this point.
-CI_TARGETS += model-test cases-check unit probe check-floorplan-selftest check-floorplan-selftest-aksu_luf check-resets-selftest \
+CI_TARGETS += model-test cases-check unit probe check-floorplan-selftest check-floorplan-selftest-aksu_luf check-resets-selftest xprop-sim \
   ci-lu_bank equiv-lu_bank early-lu_bank ci-aksu_luf check-floorplan-aksu_luf early-aksu_luf check-resets bench-lu_bank bench-aksu_luf
 ci: $(CI_TARGETS)
