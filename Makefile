@@ -217,6 +217,25 @@ unit-recip:
 unit-bank:
 	python3 tests/unit/lu_bank_run.py --threads $(THREADS)
 
+# Bring-up bench with the bound checkers, from zero, all-ones and random starts
+SMOKE_RUNS := +ul_drop=254 +ul_drop=255 +ul_drop=0 +ul_drop=1 +ul_drop=128 \
+  "+ld_gaps=30 +ul_gaps=30" "+ld_gaps=60 +ul_gaps=60 +case=piv_banks" "+ul_gaps=50 +case=special"
+.PHONY: smoke
+smoke:
+	@mkdir -p $(BUILD)/unit/smoke
+	verilator $(VERILATOR_FLAGS) -j $(THREADS) --top-module aksu_luf_smoke_tb -Mdir $(BUILD)/unit/smoke \
+	  -v $(KIT_CELLS) $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	  tb/macros/fakeram_256x64.sv tb/macros/fakeram_256x128.sv -f tests/checks/checks.f \
+	  tests/unit/aksu_luf_smoke_tb.sv > $(BUILD)/unit/smoke/build.log 2>&1
+	@for run in "" $(SMOKE_RUNS); do \
+	  for start in "" "+verilator+rand+reset+1" "+verilator+rand+reset+2 +verilator+seed+7"; do \
+	    echo "smoke: $$run $$start"; \
+	    $(BUILD)/unit/smoke/Vaksu_luf_smoke_tb $$run $$start > $(BUILD)/unit/smoke/run.log 2>&1 || { tail -20 $(BUILD)/unit/smoke/run.log; exit 1; }; \
+	    grep -q "aksu_luf_smoke_tb: PASS" $(BUILD)/unit/smoke/run.log || { tail -20 $(BUILD)/unit/smoke/run.log; exit 1; }; \
+	  done; \
+	done
+	@echo "smoke: PASS"
+
 unit: unit-fma unit-recip unit-bank
 
 probe:
@@ -260,6 +279,6 @@ bench-aksu_luf:
 
 # Continuous integration. Level fragments and later checks add their
 # targets to CI_TARGETS before this point.
-CI_TARGETS += model-test cases-check unit probe check-floorplan-selftest check-floorplan-selftest-aksu_luf check-resets-selftest xprop-sim \
+CI_TARGETS += model-test cases-check unit smoke probe check-floorplan-selftest check-floorplan-selftest-aksu_luf check-resets-selftest xprop-sim \
   ci-lu_bank equiv-lu_bank early-lu_bank ci-aksu_luf check-floorplan-aksu_luf early-aksu_luf check-resets bench-lu_bank bench-aksu_luf
 ci: $(CI_TARGETS)

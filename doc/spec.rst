@@ -378,8 +378,8 @@ Where p = k, as with every zero pivot, nothing is exchanged, and bank
 k mod 4 only sends the pivot row.
 
 The reciprocal must be valid by edge 16 to be in the broadcast register at
-edge 17, so ``RECIP_LATENCY`` may be at most 12. An assertion in the
-sequencer checks it.
+edge 17, so ``RECIP_LATENCY`` may be at most 12. The sequencer's checker,
+bound to it in the project's own simulations, checks it.
 
 Factoring
 ~~~~~~~~~

@@ -341,13 +341,6 @@ module lu_bank
       end
     end
 
-    // Check for two requests on one macro
-    always_ff @(posedge clk) begin
-      if (rst_n_q) begin
-        assert (32'(update_read_hit) + 32'(update_write_hit) + 32'(primary_hit) + 32'(secondary_hit) + 32'(write_hit) <= 1);
-      end
-    end
-
     lu_sram_256x64 u_sram (
       .clk(clk),
       .enable(sram_enable[macro]),

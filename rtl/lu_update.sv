@@ -578,11 +578,4 @@ module lu_update
 
   assign busy = running | finishing | done;
 
-  // Check that the last write of the column is a real one
-  always_ff @(posedge clk) begin
-    if (rst_n & held_end) begin
-      assert (held_valid[1]);
-    end
-  end
-
 endmodule

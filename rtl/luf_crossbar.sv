@@ -236,13 +236,4 @@ module luf_crossbar (
 
   assign entry_valid = |collect_valid;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(collect_valid));
-
-  // Every bank word arrives exactly at its capture edge
-  for (genvar o = 0; o < 4; o++) begin : g_check
-    for (genvar b = 0; b < 4; b++) begin : g_bank
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) select[o][b] |-> xout_valid[b]);
-    end
-  end
-
 endmodule

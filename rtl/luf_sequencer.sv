@@ -266,9 +266,6 @@ module luf_sequencer
     .out_recip(recip_value)
   );
 
-  // The reciprocal must be in its broadcast register by the broadcast edge
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) recip_valid |-> stepping && (step < EDGE_BROADCAST));
-
   // Exchange routing, registered at edge 4 from the pivot of edge 3
   logic [1:0] route_pivot_bank;
   logic [1:0] route_column_bank;

@@ -94,9 +94,6 @@ module luf_stream_buffers (
       .wdata(write_data_q),
       .rdata(macro_data[x])
     );
-
-    // A macro reads or writes in a cycle, never both
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take_write && take_read));
   end
 
   assign read_data = read_buffer_q ? macro_data[1] : macro_data[0];

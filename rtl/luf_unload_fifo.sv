@@ -74,8 +74,4 @@ module luf_unload_fifo #(
     assign entry[i] = value;
   end
 
-  // Credits upstream keep the FIFO from overflowing
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (count < (PW+1)'(DEPTH)) || pop);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> !empty);
-
 endmodule

@@ -249,6 +249,4 @@ module luf_unload_path #(
     ul_data <= skid[skid_read];
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_flight |-> (skid_count < 2'd3) || head_load);
-
 endmodule

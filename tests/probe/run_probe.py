@@ -25,13 +25,16 @@ def sources():
         design = json.load(handle)
     files = list(design["files"])
     files += ["tb/macros/fakeram_256x64.sv", "tb/macros/fakeram_256x128.sv", "tests/probe/latency_probe.sv"]
+
+    # Bind the checkers into the design
+    files += ["-f", "tests/checks/checks.f"]
     return files
 
 
 def build():
     # Build the model, letting make skip it when nothing has changed
     command = [
-        "verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        "verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "--top-module", "latency_probe", "--Mdir", os.path.join(BUILD, "obj"),
         "-j", str(THREADS), "-v", CELL_MODELS,
     ] + sources()

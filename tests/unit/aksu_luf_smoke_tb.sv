@@ -413,12 +413,14 @@ module aksu_luf_smoke_tb;
   longint read_request [$];
   int     access_min = 1000;
   int     access_max = 0;
+  bit     monitor_reset_seen = 1'b0;
 
   always @(negedge clk) begin
     longint issued;
     if (!u_dut.core_rst_n) begin
       read_request.delete();
-    end else begin
+      monitor_reset_seen = 1'b1;
+    end else if (monitor_reset_seen) begin
       for (int o = 0; o < 4; o++) begin
         if (u_dut.u_crossbar.capture_low[o] && read_request.size() > 0) begin
           issued = read_request.pop_front();

@@ -17,6 +17,9 @@ SOURCES = [
     "rtl/lu_update.sv",
     "rtl/lu_bank.sv",
     "tests/unit/lu_bank_tb.sv",
+    "tests/checks/lu_bank_checks.sv",
+    "tests/checks/lu_update_checks.sv",
+    "tests/checks/binds.sv",
 ]
 
 
@@ -35,7 +38,11 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--lanes", type=int, choices=[1, 2, 3],
                         help="build against a copy of the package with this lane count")
+    parser.add_argument("plusargs", nargs="*",
+                        help="arguments for the simulation, such as +verilator+rand+reset+1")
     args = parser.parse_args()
+    if any(not arg.startswith("+") for arg in args.plusargs):
+        parser.error("simulation arguments must start with +")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -69,7 +76,7 @@ def main():
         return 1
 
     # Run it, keeping the log
-    result = subprocess.run([out / "obj" / "lu_bank_tb", f"+program={program}"],
+    result = subprocess.run([out / "obj" / "lu_bank_tb", f"+program={program}"] + args.plusargs,
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, check=False)
     (out / "run.log").write_text(result.stdout)
     print(result.stdout, end="")
