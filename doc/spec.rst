@@ -532,29 +532,39 @@ Floorplan
 Outline
 ~~~~~~~
 
-The sizes below start from an estimate of 0.16 um2 for each standard cell.
-At three lanes synthesis gives 19,917 cells per partition and 14,201 in the
-top, both under the cell counts of the table. The outline is fixed at RTL
-freeze from the synthesized area.
+The outline was first sized from an estimate of 0.16 um2 for each standard
+cell, about 130 x 130 um for a partition and 310 x 272 um for the die. It is
+fixed at RTL freeze from the frozen netlist as follows.
 
-========================================  ======================  ==========
-Item                                      Basis                   Area (um2)
-========================================  ======================  ==========
-partition macros                          8 x 16.72 x 42.00       5,618
-partition cells                           21,000 x 0.16           3,360
-partition at 53% utilization              8,978 / 0.53            16,940
-top macros                                2 x 16.72 x 84.00       2,809
-top cells                                 15,000 x 0.16           2,400
-die, 310 x 272 um                         (2 x 130 + 50) x        84,320
-                                          (2 x 130 + 12)
-========================================  ======================  ==========
+A partition's core holds its cells, taps and macros at 53% utilization. The
+netlist's standard cells, each flop counted at the size of its scan twin,
+take 3,205 um2 and the eight macros 5,618 um2, so the core is
+(3,205 + 5,618) / 0.53 = 16,647 um2, a square of 129.0 um. The rows snap it
+to 129.006 x 129.060 um, and a margin of two rows around it gives the
+partition outline.
 
-Each partition is about 130 x 130 um. The die holds the four partitions, a
-50 um center column between the west and east pairs, and a 12 um channel
-between the north and south pairs. Its aspect ratio is 1.14, within the
-specification's limit of 1.2. That leaves the top 16,720 um2 for its
-5,209 um2 of macros and cells (31%), with room for the repeaters of the
-hops, the channels and the operand bus. The macro areas are estimates.
+=======================================  ==============================  =============
+Item                                     Basis                           Size
+=======================================  ==============================  =============
+partition cells after scan               frozen netlist                  3,205 um2
+partition macros                         8 x 16.72 x 42.00 um            5,618 um2
+partition core at 53%                    8,823 / 0.53                    16,647 um2
+partition outline                        core 129.006 x 129.060 um,      130.086 x
+                                         margin 0.54 um                  130.140 um
+centre column                            crossbar, buffers, operand      50.004 um
+                                         stages
+plain channel                            at most 12 um                   11.880 um
+die width                                2 x 130.086 + 50.004            310.176 um
+die height                               2 x 130.140 + 11.880            272.160 um
+die area                                 310.176 x 272.160               84,417.5 um2
+aspect ratio                             310.176 / 272.160               1.140
+=======================================  ==============================  =============
+
+The aspect ratio lies within the specification's limit of 1.2. The die
+leaves the top its centre column and channel, 16,700 um2, for its two
+buffers of 2,809 um2 and the top's cells. The placed partition reaches
+54.5% utilization once placement has added its buffers. Macro areas rest on
+the abstract SRAM views, so the outline is an estimate.
 
 Placement
 ~~~~~~~~~
