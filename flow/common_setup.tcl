@@ -16,20 +16,28 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-# Read the slow corner, where setup is signed off
-set lib_dir $platform_dir/lib/NLDM
-foreach vt $::env(FLOW_VTS) {
-  foreach lib [list \
-      asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-      asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-      asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-      asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-      asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib] {
-    read_liberty $lib_dir/$lib
-  }
+# Read the corners of the stage, the slow one unless FLOW_CORNERS names
+# others. Several corners are defined by name so that repair sees them all.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "SS"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
+set lib_dir $platform_dir/lib/NLDM
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt $::env(FLOW_VTS) {
+    foreach lib [list \
+        asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+        asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+        asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+        asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+        asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib] {
+      read_liberty {*}$corner_option $lib_dir/$lib
+    }
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty {*}$corner_option $lib
+  }
 }
 
 # Run a step of the tool layer, where one is given

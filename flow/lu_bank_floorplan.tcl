@@ -84,7 +84,11 @@ foreach pair {0 1} {
   lappend column_x $x
   set x [snap [expr {$x + $sram_width + $pin_channel}] $site_width up]
   lappend column_x $x
-  set x [snap [expr {$x + $sram_width}] $site_width up]
+
+  # Leave at least one site between the backs of two pairs. Snapped alone,
+  # the gap came to 20 nm, which breaks M4 spacing between the macros'
+  # obstructions.
+  set x [snap [expr {$x + $sram_width + $site_width}] $site_width up]
 }
 set slot 0
 foreach row_y [list $lower_y $upper_y] {

@@ -5,6 +5,8 @@ design = "designs/lu_bank.json"
 
 [files]
 synth = "build/lu_bank/synth.v"
+def = "build/lu_bank/8_final.def"
+gds = "build/lu_bank/8_final.gds"
 
 # Modes
 [[mode]]
@@ -54,3 +56,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes rst_n already synchronized and has no synchronizer for test_mode to hold; the port is kept so that every partition has the scan interface that the top's chains expect"

@@ -1,0 +1,203 @@
+# lu_bank clock tree and repair
+
+source flow/common_setup.tcl
+source flow/common_checks.tcl
+source flow/common_reports.tcl
+source flow/lu_bank_reports.tcl
+load_stage 4_detail_place
+
+# Estimate clock wires on M5, where the tree is routed. The platform's
+# clock value is almost three times the resistance of M5.
+proc set_clock_wire {} {
+  set_wire_rc -clock -layer M5
+}
+set_clock_wire
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+# Put a buffer behind every input port that meets logic other than a
+# buffer or a register, so that the port sees one known load
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] eq "CLOCK" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set name [$bterm getName]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $name -buffer_name ${name}_port -net_name ${name}_port
+    puts "cts: buffer behind input $name"
+  }
+}
+
+# Take the SRAM clock pins off the clock net. The tree builder would give
+# each its own leaf, and the leaf wire up the pin channel of an upper SRAM
+# delays its clock by up to 60 ps at FF.
+set dbu [$block getDbUnitsPerMicron]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend sram_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $sram_pins] SRAM clock pins held off the tree"
+
+# Build a balanced tree of large buffers for registers and clock gates.
+# The tool layer may add its own options, such as a bound on skew.
+set ::clock_tree_options {-root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L}
+run_hook clock_tree_options
+clock_tree_synthesis {*}$::clock_tree_options
+set ::clock_tree_built 1
+
+# Name the driver of a net, or nothing for a net driven by a port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# List the nets from a clock net up to the last one below the clock port,
+# or nothing where a clock gate lies on the way
+proc clock_path {net} {
+  set path {}
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return $path
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return {}
+    }
+    lappend path $net
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Give the mean of the early and late clock arrival at a pin
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Collect the ungated leaf nets of the register tree
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $leaf_nets [$net getName]] && [llength [clock_path $net]]} {
+      dict set leaf_nets [$net getName] [net_driver $net]
+    }
+  }
+}
+puts "cts: [dict size $leaf_nets] ungated leaf nets"
+
+# Clock each SRAM from its own buffer at the mouth of its pin channel,
+# tapped from the level of the tree whose lead over the registers at FF
+# comes nearest 35 ps. The inputs of an SRAM need 50 ps of hold. On leaves
+# of the register tree, hold repair strung up to eight buffers onto the
+# shared write data nets, and the write path then missed setup by 58 ps at
+# global route. The wire up the pin channel is kept on M5, where its delay
+# is half that on M3, where the tool layer can hold a net to a layer.
+set sram_lead 35.0
+set lead_corner FF
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set register_mean [mean_clock_arrival core_clk $lead_corner]
+set upper_row_y [tcl::mathfunc::max {*}[lmap iterm $sram_pins {[[$iterm getInst] getBBox] yMin}]]
+set sram_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+foreach iterm [lsort -dictionary -index 0 [lmap iterm $sram_pins {list [[$iterm getInst] getName] $iterm}]] {
+  set iterm [lindex $iterm 1]
+  set macro [$iterm getInst]
+  set box [$macro getBBox]
+  set name [string map {\\ {} [ _ ] _ . _} [$macro getName]]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set mouth_x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? $pin_x - round(3.0 * $dbu) : $pin_x + round(3.0 * $dbu)}]
+  if {[$box yMin] < $upper_row_y} {
+    set mouth_y [expr {[$box yMax] + round(3.0 * $dbu)}]
+  } else {
+    set mouth_y [expr {[$box yMin] - round(3.0 * $dbu)}]
+  }
+
+  # Place the buffer and wire it to the clock pin
+  set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_clock_buffer]
+  $buffer setLocation $mouth_x $mouth_y
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block ${name}_clock]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  set ::sram_clock_nets [list [$sram_net getName]]
+  run_hook sram_clock_nets
+  set sram_pin [get_pins [$macro getName]/clk]
+
+  # Climb the tree from the nearest ungated leaf to the level that gives
+  # the lead. Each try is timed on a global route, because the placement
+  # estimate leads the wire round the upper SRAMs and doubles its delay.
+  set nearest ""
+  dict for {leaf driver} $leaf_nets {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $mouth_x) + abs($y - $mouth_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set chosen ""
+  foreach net [clock_path [$block findNet $nearest]] {
+    global_route -start_incremental
+    [$buffer findITerm A] connect $net
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set lead [expr {$register_mean - [clock_arrival $sram_pin $lead_corner]}]
+    puts [format "cts: %s from %s leads the registers by %.1f ps at %s" [$macro getName] [$net getName] $lead $lead_corner]
+    if {$chosen eq "" || abs($lead - $sram_lead) < abs($chosen_lead - $sram_lead)} {
+      set chosen $net
+      set chosen_lead $lead
+    }
+  }
+  global_route -start_incremental
+  [$buffer findITerm A] connect $chosen
+  global_route -end_incremental
+  puts [format "cts: %s on %s" [$macro getName] [$chosen getName]]
+}
+connect_supplies
+detailed_placement
+
+# Count port budgets from the mean clock arrival of the built tree
+read_constraints
+bar_cells
+set_propagated_clock [all_clocks]
+set_clock_wire
+
+# Repair setup at SS and hold at both corners, with a hold margin for the
+# flat run, where hold inside the partition reads a few ps worse
+estimate_parasitics -placement
+repair_design
+repair_timing -setup_margin 5 -hold_margin 5
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $report_dir/5_cts_placement.rpt
+
+# Report the tree and the repaired timing
+estimate_parasitics -placement
+report_clock_tree $report_dir/5_cts
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_placed_design $report_dir/5_cts
+connect_supplies
+check_supplies $report_dir/5_cts_supplies.rpt
+save_stage 5_cts
