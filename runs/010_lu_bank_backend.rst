@@ -88,17 +88,19 @@ The first sign-off run failed four checks:
   logic other than a buffer or a register (``cmd_valid`` too).
 - ``gatesim``: from a random or all-ones start every test stopped at
   1000 ns on the crossbar's ``$onehot0(collect_valid)`` assertion, on the
-  synthesized netlist as well as the routed one. The top's RTL changed
-  before the second run, in which ``gatesim`` passed on the same partition
-  netlist.
+  synthesized netlist as well as the routed one. The RTL's run-time
+  assertions were active before the reset had acted, and no register of
+  the design can tell that state from an all-ones start. They moved into
+  checkers bound in the project's own simulations, which arm at the first
+  reset, and ``gatesim`` then passed on the same partition netlist.
 - ``record``: ``runs/signoff.csv`` has no row for the partition yet.
 
 Open items
 ----------
 
-The third run ended ``SIGNOFF OPEN`` with 27 checks passed. Only
-``record`` is open, and it stands in the pending list until a passing run
-is recorded.
+The third run ended ``SIGNOFF OPEN`` with 27 checks passed and only
+``record`` open. A fourth run with ``--record`` wrote the figures to
+``runs/signoff.csv``, and the pending row was removed.
 
 Not run here: the flat timing of the top over the routed partition, the
 top's use of the new views, metal density fill (the ``decks`` default does
