@@ -277,6 +277,17 @@ bench-lu_bank:
 bench-aksu_luf:
 	signoff run signoff/aksu_luf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench/aksu_luf -j $(THREADS)
 
+# Whole sign-off: both levels from a clean checkout to GDS and the sign-off
+# command, partition first, then the project's own scripts on the final
+# netlists and parasitics
+.PHONY: signoff
+signoff:
+	$(MAKE) signoff-lu_bank
+	$(MAKE) signoff-aksu_luf
+	$(MAKE) flat-timing-aksu_luf
+	$(MAKE) scan-sim SCAN_TOP_NETLIST=$(BUILD)/signoff/aksu_luf/layout/final.v SCAN_BANK_NETLIST=$(BUILD)/signoff/lu_bank/layout/final.v
+	$(MAKE) xprop-sim probe check-resets
+
 # Continuous integration. Level fragments and later checks add their
 # targets to CI_TARGETS before this point.
 CI_TARGETS += model-test cases-check unit smoke probe check-floorplan-selftest check-floorplan-selftest-aksu_luf check-resets-selftest xprop-sim \
