@@ -5,10 +5,14 @@ AKSU_LUF_RTL := rtl/aksu_pkg.sv rtl/aksu_clock_gate.sv rtl/aksu_sync.sv rtl/aksu
   $(sort $(wildcard rtl/luf_*.sv)) rtl/aksu_luf.sv
 AKSU_LUF_SDC := constraints/aksu_luf.func.sdc
 
-# The partition enters the top as its abstract, written from its placed
-# database: a LEF and the slow-corner timing view
+# The partition enters the top as its abstract: a LEF and one timing view
+# for each corner, each written in a session of its own. Synthesis and
+# placement read the SS view, the later stages SS and FF.
 LU_BANK_ABSTRACT_LEF ?= $(LU_BANK)/abstract/lu_bank.lef
-LU_BANK_ABSTRACT_LIB ?= $(LU_BANK)/abstract/lu_bank_slow.lib
+LU_BANK_ABSTRACT_LIB ?= $(LU_BANK)/abstract/lu_bank_SS.lib
+LU_BANK_SLOW_LIB ?= $(LU_BANK_ABSTRACT_LIB)
+LU_BANK_FAST_LIB ?= $(LU_BANK)/abstract/lu_bank_FF.lib
+LU_BANK_GDS ?= $(LU_BANK)/8_final.gds
 
 AKSU_LUF_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(LU_BANK_ABSTRACT_LEF)
 AKSU_LUF_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LU_BANK_ABSTRACT_LIB)
@@ -17,7 +21,7 @@ AKSU_LUF_FLOW := flow/common_setup.tcl flow/common_checks.tcl flow/common_scan.t
 AKSU_LUF_ENV := LEVEL=aksu_luf BUILD_DIR=$(AKSU_LUF) FLOW_THREADS=$(THREADS) FLOW_VTS='RVT LVT' \
   SDC_FILE=$(AKSU_LUF_SDC) MACRO_LEFS='$(AKSU_LUF_MACRO_LEFS)' MACRO_LIBS='$(AKSU_LUF_MACRO_LIBS)'
 
-.PHONY: $(addsuffix -aksu_luf,$(LEVEL_TARGETS)) flat-timing-aksu_luf
+.PHONY: $(addsuffix -aksu_luf,$(LEVEL_TARGETS)) flat-timing-aksu_luf flat-placed-aksu_luf cts-aksu_luf global-route-aksu_luf route-aksu_luf final-aksu_luf picture-aksu_luf signoff-aksu_luf
 
 synth-aksu_luf: $(AKSU_LUF)/synth.v
 floorplan-aksu_luf: $(AKSU_LUF)/1_floorplan.def
@@ -76,26 +80,129 @@ $(AKSU_LUF)/4_detail_place.def: $(AKSU_LUF)/4_detail_place.sum
 	@rm -f $(@:.def=.odb) $@
 	$(AKSU_LUF_ENV) $(call layout,flow/aksu_luf_detail_place.tcl) 2>&1 | tee $(AKSU_LUF)/logs/4_detail_place.log
 
-# Flat timing across the partition hops, on the placed databases of both
-# levels with wire estimates. FLAT_STAGE names the stage of both levels.
-FLAT_STAGE ?= 4_detail_place
+# Back end: clock tree, routing and finishing, timed at SS and FF
+AKSU_LUF_BACK_FLOW := $(AKSU_LUF_FLOW) flow/aksu_luf_clocks.tcl
+AKSU_LUF_REPAIR_ENV := LEVEL=aksu_luf BUILD_DIR=$(AKSU_LUF) FLOW_THREADS=$(THREADS) FLOW_VTS='RVT LVT' \
+  FLOW_CORNERS='SS FF' SDC_FILE=$(AKSU_LUF_SDC) MACRO_LEFS='$(AKSU_LUF_MACRO_LEFS)' \
+  MACRO_LIBS='$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib' BANK_LIBS='$(LU_BANK_SLOW_LIB) $(LU_BANK_FAST_LIB)'
+
+cts-aksu_luf: $(AKSU_LUF)/5_cts.def
+
+# Clock trees, then setup and hold repair
+$(AKSU_LUF)/5_cts.sum: $(AKSU_LUF)/4_detail_place.def flow/aksu_luf_cts.tcl $(LU_BANK_SLOW_LIB) $(LU_BANK_FAST_LIB) $(AKSU_LUF_BACK_FLOW) FORCE
+	$(fingerprint)
+
+$(AKSU_LUF)/5_cts.def: $(AKSU_LUF)/5_cts.sum
+	@echo "make: clock tree of aksu_luf"
+	@rm -f $(@:.def=.odb) $@
+	$(AKSU_LUF_REPAIR_ENV) $(call layout,flow/aksu_luf_cts.tcl) 2>&1 | tee $(AKSU_LUF)/logs/5_cts.log
+
+global-route-aksu_luf: $(AKSU_LUF)/6_global_route.def
+
+# Global routing, repair on its wires and incremental routing
+$(AKSU_LUF)/6_global_route.sum: $(AKSU_LUF)/5_cts.def flow/aksu_luf_global_route.tcl $(LU_BANK_SLOW_LIB) $(LU_BANK_FAST_LIB) \
+    $(AKSU_LUF_BACK_FLOW) FORCE
+	$(fingerprint)
+
+$(AKSU_LUF)/6_global_route.def: $(AKSU_LUF)/6_global_route.sum
+	@echo "make: global routing of aksu_luf"
+	@rm -f $(@:.def=.odb) $@
+	$(AKSU_LUF_REPAIR_ENV) $(call layout,flow/aksu_luf_global_route.tcl) 2>&1 | tee $(AKSU_LUF)/logs/6_global_route.log
+
+route-aksu_luf: $(AKSU_LUF)/7_detail_route.def
+final-aksu_luf: $(AKSU_LUF)/8_final.gds
+
+# Detailed routing and the timing of its extracted wires
+$(AKSU_LUF)/7_detail_route.sum: $(AKSU_LUF)/6_global_route.def flow/aksu_luf_detail_route.tcl $(LU_BANK_SLOW_LIB) $(LU_BANK_FAST_LIB) \
+    $(AKSU_LUF_BACK_FLOW) FORCE
+	$(fingerprint)
+
+$(AKSU_LUF)/7_detail_route.def: $(AKSU_LUF)/7_detail_route.sum
+	@echo "make: detailed routing of aksu_luf"
+	@rm -f $(@:.def=.odb) $@
+	$(AKSU_LUF_REPAIR_ENV) $(call layout,flow/aksu_luf_detail_route.tcl) 2>&1 | tee $(AKSU_LUF)/logs/7_detail_route.log
+
+# Fillers and final checks
+$(AKSU_LUF)/8_final.sum: $(AKSU_LUF)/7_detail_route.def flow/aksu_luf_final.tcl $(AKSU_LUF_FLOW) FORCE
+	$(fingerprint)
+
+$(AKSU_LUF)/8_final.def: $(AKSU_LUF)/8_final.sum
+	@echo "make: fill and checks of aksu_luf"
+	@rm -f $(@:.def=.odb) $@
+	$(AKSU_LUF_ENV) $(call layout,flow/aksu_luf_final.tcl) 2>&1 | tee $(AKSU_LUF)/logs/8_final.log
+
+# GDS of the top with the partition's layout in each of its instances.
+# The SRAMs have no layout in the kit and stay empty cells.
+AKSU_LUF_LAYOUTS := $(LU_BANK_GDS) $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+AKSU_LUF_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(AKSU_LUF_MACRO_LEFS)
+
+$(AKSU_LUF)/8_final.gds: $(AKSU_LUF)/8_final.def $(LU_BANK_GDS) flow/aksu_luf_gds.py
+	@echo "make: GDS of aksu_luf"
+	@rm -f $@
+	klayout -zz -r flow/aksu_luf_gds.py \
+	  -rd def_file=$(AKSU_LUF)/8_final.def -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files='$(AKSU_LUF_GDS_LEFS)' -rd layout_files='$(AKSU_LUF_LAYOUTS)' \
+	  -rd empty_cells='fakeram_256x128 fakeram_256x64' 2>&1 | tee $(AKSU_LUF)/logs/8_gds.log
+
+# Routed layout picture
+picture-aksu_luf: doc/images/aksu_luf_routed.png
+
+doc/images/aksu_luf_routed.png: $(AKSU_LUF)/8_final.def scripts/layout_picture.tcl
+	@echo "make: picture of the routed aksu_luf"
+	PICTURE_DEF=$(AKSU_LUF)/8_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 PICTURE_LEFS='$(AKSU_LUF_MACRO_LEFS)' \
+	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl 2>&1 | tee $(AKSU_LUF)/logs/picture.log
+
+# Whole sign-off of the routed top
+signoff-aksu_luf: $(AKSU_LUF)/8_final.gds
+	signoff run signoff/aksu_luf.toml --out $(BUILD)/signoff/aksu_luf -j $(THREADS)
+
+# Flat timing across the partition hops, on the final netlists and
+# extracted parasitics that the sign-off runs of both levels write, in both
+# modes, setup and hold at SS and hold at FF. Shift mode reads the flow's
+# shift constraints, which leave scan_en free.
 AKSU_LUF_FLAT := $(AKSU_LUF)/flat
+AKSU_LUF_SIGNOFF_OUT ?= $(BUILD)/signoff/aksu_luf
+LU_BANK_SIGNOFF_OUT ?= $(BUILD)/signoff/lu_bank
 AKSU_LUF_FLAT_ENV := LEVEL=aksu_luf BUILD_DIR=$(AKSU_LUF) FLOW_THREADS=$(THREADS) FLOW_VTS='RVT LVT' \
-  SDC_FILE=$(AKSU_LUF_SDC) FLAT_DIR=$(AKSU_LUF_FLAT) \
+  FLAT_DIR=$(AKSU_LUF_FLAT) \
   MACRO_LEFS='$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef' \
   MACRO_LIBS='$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib'
+flat_sdc_func := constraints/aksu_luf.func.sdc
+flat_sdc_shift := constraints/aksu_luf.shift_flow.sdc
 
-flat-timing-aksu_luf: $(AKSU_LUF)/$(FLAT_STAGE).def $(LU_BANK)/$(FLAT_STAGE).def scripts/flat_export.tcl scripts/flat_timing.tcl
+flat-timing-aksu_luf: scripts/flat_timing.tcl
+	@mkdir -p $(AKSU_LUF_FLAT) $(AKSU_LUF)/logs
+	@for mode in func shift; do \
+	  for corner in SS FF; do \
+	    echo "make: flat timing of aksu_luf over lu_bank, $$mode mode at $$corner"; \
+	    sdc=$(flat_sdc_func); \
+	    if [ $$mode = shift ]; then sdc=$(flat_sdc_shift); fi; \
+	    $(AKSU_LUF_FLAT_ENV) FLAT_MODE=$$mode FLOW_CORNERS=$$corner SDC_FILE=$$sdc \
+	      TOP_NETLIST=$(AKSU_LUF_SIGNOFF_OUT)/layout/final.v TOP_SPEF=$(AKSU_LUF_SIGNOFF_OUT)/parasitics/$$corner.spef \
+	      BANK_NETLIST=$(LU_BANK_SIGNOFF_OUT)/layout/final.v BANK_SPEF=$(LU_BANK_SIGNOFF_OUT)/parasitics/$$corner.spef \
+	      $(call layout,scripts/flat_timing.tcl) 2>&1 | tee $(AKSU_LUF)/logs/flat_timing_$${mode}_$$corner.log; \
+	  done; \
+	done
+	@grep -h '^flat:' $(AKSU_LUF_FLAT)/hops_*.rpt
+
+# Flat timing on the placed databases of both levels with wire estimates,
+# functional mode at SS. FLAT_STAGE names the stage of both levels.
+FLAT_STAGE ?= 4_detail_place
+
+flat-placed-aksu_luf: $(AKSU_LUF)/$(FLAT_STAGE).def $(LU_BANK)/$(FLAT_STAGE).def scripts/flat_export.tcl scripts/flat_timing.tcl
 	@echo "make: flat timing of aksu_luf over lu_bank at $(FLAT_STAGE)"
 	@mkdir -p $(AKSU_LUF)/logs
 	$(AKSU_LUF_ENV) FLAT_STAGE=$(FLAT_STAGE) FLAT_DIR=$(AKSU_LUF_FLAT) $(call layout,scripts/flat_export.tcl) 2>&1 | tee $(AKSU_LUF)/logs/flat_export_aksu_luf.log
 	$(LU_BANK_ENV) FLAT_STAGE=$(FLAT_STAGE) FLAT_DIR=$(AKSU_LUF_FLAT) $(call layout,scripts/flat_export.tcl) 2>&1 | tee $(AKSU_LUF)/logs/flat_export_lu_bank.log
-	$(AKSU_LUF_FLAT_ENV) $(call layout,scripts/flat_timing.tcl) 2>&1 | tee $(AKSU_LUF)/logs/flat_timing.log
+	$(AKSU_LUF_FLAT_ENV) FLAT_MODE=func FLOW_CORNERS=SS SDC_FILE=$(flat_sdc_func) \
+	  TOP_NETLIST=$(AKSU_LUF_FLAT)/aksu_luf.v TOP_SPEF=$(AKSU_LUF_FLAT)/aksu_luf.spef \
+	  BANK_NETLIST=$(AKSU_LUF_FLAT)/lu_bank.v BANK_SPEF=$(AKSU_LUF_FLAT)/lu_bank.spef \
+	  $(call layout,scripts/flat_timing.tcl) 2>&1 | tee $(AKSU_LUF)/logs/flat_timing.log
 
-# The floorplan and scan check covers the partition only so far
+# Floorplan and scan targets of the placed top
 check-floorplan-aksu_luf: $(AKSU_LUF)/$(CHECK_STAGE).def
-	@echo "check-floorplan-aksu_luf: FAIL, no floorplan and scan check of the top exists yet"
-	@exit 1
+	python3 scripts/check_floorplan.py $< --lef $(LU_BANK_ABSTRACT_LEF) $(addprefix --flow-script ,$(wildcard flow/aksu_luf_*.tcl))
 
 # The flow through global placement, failing on any check of the stages
 # and on any report that is missing or cannot be read

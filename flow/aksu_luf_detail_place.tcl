@@ -8,6 +8,11 @@ load_stage 3_global_place
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Repair setup at the slow corner and legalize again
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/4_detail_place_placement.rpt
 

@@ -86,6 +86,9 @@ fence operand_south {u_opnd.stage2*} [list [list $buffer_right 0 $column_right $
 
 # Keep the crossbar, pivot select and reciprocal within 52 um of mid-height,
 # and leave a strip east of them for the sequencer and the register file
-set east_strip 15.0
+# The strip is 25 um wide. At 15 um the sequencer was packed against the
+# fence edge, across the hops to the east partitions, and global routing
+# asked up to 141% of the tracks there.
+set east_strip 25.0
 fence crossbar {u_crossbar.* u_sequencer.u_pivot_select.* u_sequencer.u_recip.*} \
   [list [list $column_left [expr {$centre_y - 52.0}] [expr {$column_right - $east_strip}] [expr {$centre_y + 52.0}]]]

@@ -21,16 +21,19 @@ set vdd_column [expr {fmod($die_width / 2 - [lindex $vss_shift 0] / 2, $bump_pit
 set vdd_row [expr {fmod($die_height / 2 - [lindex $vss_shift 1] / 2, $bump_pitch)}]
 
 # Mesh over the die
-# VDD and VSS straps alternate every 10 um on M8 and M9. A VDD strap on M9
-# runs under every VDD bump column and a VSS strap under every VSS column,
-# so each bump pad lies over a strap of its own net.
-set strap_pitch 20.0
-set strap_width 1.6
-set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-  -offset [expr {fmod($vdd_row, $strap_pitch)}] -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-  -offset [expr {fmod($vdd_column, $strap_pitch)}] -starts_with POWER
+# VDD and VSS straps alternate every 10 um on M9, so that a VDD strap runs
+# under every VDD bump column and a VSS strap under every VSS column, and
+# each bump pad lies over a strap of its own net. M8 alternates every 5 um.
+# Both take the layers' widest strap of 2 um. With 1.6 um straps and M8 at
+# the pitch of M9, VSS dropped 2.77% at the north and south ends of the
+# centre column, which lie furthest from the bump rows.
+set strap_width 2.0
+set m8_pitch 10.0
+set m9_pitch 20.0
+add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing [expr {$m8_pitch / 2 - $strap_width}] -pitch $m8_pitch \
+  -offset [expr {fmod($vdd_row, $m8_pitch)}] -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {$m9_pitch / 2 - $strap_width}] -pitch $m9_pitch \
+  -offset [expr {fmod($vdd_column, $m9_pitch)}] -starts_with POWER
 
 # Vias of the top grid
 # The cut pitches keep the V6 and V8 arrays at the spacing that the rule

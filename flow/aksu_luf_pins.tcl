@@ -158,10 +158,14 @@ place_edge_pins $control_pins east {M4 M6} $channel_low $channel_high
 # Operand bus down the centre column
 # Bit b enters on the north edge and leaves on the south edge at the same x,
 # so the bus runs straight down the column.
+# The outer bits stay 1 um clear of the partitions, whose obstructions
+# reach their edges on every layer up to M6. A bit right at the edge left
+# the router an end-of-line spacing fault to the partition on M6.
 set operand_in [port_bits opnd_in]
 set operand_out [port_bits opnd_out]
-place_edge_pins $operand_in north {M5 M7} $column_left $column_right
-place_edge_pins $operand_out south {M5 M7} $column_left $column_right
+set operand_margin 1.0
+place_edge_pins $operand_in north {M5 M7} [expr {$column_left + $operand_margin}] [expr {$column_right - $operand_margin}]
+place_edge_pins $operand_out south {M5 M7} [expr {$column_left + $operand_margin}] [expr {$column_right - $operand_margin}]
 
 # Check that every port has a pin
 set unplaced {}

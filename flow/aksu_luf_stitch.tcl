@@ -7,7 +7,7 @@ set band_height 10.0
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 
 # Order a list of flop instances in a snake over horizontal bands, from
-# the north edge down, so that the first eight chains, which end in the
+# the north edge down, so that the first eight chains, which begin in the
 # northern partitions, take the northern flops
 proc snake_order {flops} {
   set band [expr {round($::band_height * $::dbu)}]
@@ -30,6 +30,22 @@ proc add_lockup {name from_net clock_net near} {
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
   return [pin_net $latch Q]
+}
+
+# Follow a net back through buffers to the net that feeds them
+proc buffered_source {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
 }
 
 # Sort the scan flops by clock
@@ -67,7 +83,7 @@ if {[llength $axil_flops]} {
   set centre_y [expr {$sum_y / [llength $axil_flops]}]
   set nearest inf
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    lassign [[lindex $core_flops [expr {$chain * $total / $chain_count}]] getLocation] x y
+    lassign [[lindex $core_flops [expr {($chain + 1) * $total / $chain_count - 1}]] getLocation] x y
     set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
     if {$distance < $nearest} {
       set nearest $distance
@@ -77,32 +93,27 @@ if {[llength $axil_flops]} {
 }
 
 # Link each chain
-# Top chain c runs from scan_in[c] through a segment of top flops and a
-# lockup latch into chain c mod 4 of partition c div 4, whose scan_out
-# drives scan_out[c]. The flops on axil_clk head the chain whose segment
-# starts nearest to them, behind a lockup latch of their own.
+# Top chain c enters chain c mod 4 of partition c div 4 straight from
+# scan_in[c], as the RTL connects them, so that every partition input stays
+# as the RTL has it in functional mode. From the partition's scan_out it
+# runs through a lockup latch and a segment of top flops to scan_out[c].
+# The flops on axil_clk close the chain whose segment ends nearest to them,
+# behind a lockup latch of the core clock.
 set core_clock [port_net clk]
 set axil_clock [port_net axil_clk]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set bank [$block findInst u_bank[expr {$chain / 4}]]
   set bank_chain [expr {$chain % 4}]
-
-  # Take the partition's chain input off the scan_in port
   set bank_in [$bank findITerm "scan_in\[$bank_chain\]"]
-  if {[$bank_in getNet] ne "NULL"} {
-    $bank_in disconnect
+  if {[buffered_source [$bank_in getNet]] ne [port_net "scan_in\[$chain\]"]} {
+    error "scan: [$bank getName] scan_in\[$bank_chain\] does not come from scan_in\[$chain\]"
   }
+
+  # Leave the partition behind a lockup latch
+  set segment [lrange $core_flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
+  set previous [add_lockup scan_lockup_$chain [pin_net $bank "scan_out\[$bank_chain\]"] $core_clock [lindex $segment 0]]
 
   # Link the segment of top flops
-  set previous [port_net "scan_in\[$chain\]"]
-  set segment [lrange $core_flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
-  if {$chain == $axil_chain} {
-    foreach inst $axil_flops {
-      [$inst findITerm SI] connect $previous
-      set previous [pin_net $inst QN]
-    }
-    set previous [add_lockup scan_lockup_axil_$chain $previous $axil_clock [lindex $axil_flops end]]
-  }
   foreach inst $segment {
     set iterm [$inst findITerm SI]
     if {[$iterm getNet] ne "NULL"} {
@@ -111,12 +122,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $iterm connect $previous
     set previous [pin_net $inst QN]
   }
+  if {$chain == $axil_chain} {
+    set previous [add_lockup scan_lockup_axil_$chain $previous $core_clock [lindex $segment end]]
+    foreach inst $axil_flops {
+      set iterm [$inst findITerm SI]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $previous
+      set previous [pin_net $inst QN]
+    }
+  }
 
-  # Cross into the partition behind a lockup latch
-  set previous [add_lockup scan_lockup_$chain $previous $core_clock [lindex $segment end]]
-  $bank_in connect $previous
-
-  # Move scan_out off its tie and onto the partition's chain output
+  # Move scan_out off its tie and onto the end of the chain
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
@@ -131,8 +149,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbNet_destroy $old
     }
   }
-  $bterm connect [pin_net $bank "scan_out\[$bank_chain\]"]
+  $bterm connect $previous
   set extra [expr {$chain == $axil_chain ? " and [llength $axil_flops] axil_clk flops" : ""}]
-  puts "scan: chain $chain has [llength $segment] top flops$extra, then [$bank getName] chain $bank_chain"
+  puts "scan: chain $chain has [$bank getName] chain $bank_chain, then [llength $segment] top flops$extra"
 }
 connect_supplies

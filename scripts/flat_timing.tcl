@@ -2,16 +2,37 @@
 
 source flow/common_setup.tcl
 set flat_dir $::env(FLAT_DIR)
+set mode $::env(FLAT_MODE)
+set corner [lindex $corners 0]
+set label ${mode}_$corner
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
+file mkdir $flat_dir
+puts "flat: $mode mode at $corner"
+
+# Refuse an input that is missing, so that no hop is timed on partial data
+foreach name {TOP_NETLIST BANK_NETLIST TOP_SPEF BANK_SPEF} {
+  if {![file readable $::env($name)]} {
+    error "flat: $name ($::env($name)) cannot be read"
+  }
+}
 
 # Link the top's netlist over the partition's netlist
 # No view of lu_bank is read, so every copy is built from the partition's
 # own netlist and its paths are timed cell by cell.
-puts "flat: linking aksu_luf over lu_bank"
-read_verilog $flat_dir/lu_bank.v
-read_verilog $flat_dir/aksu_luf.v
+puts "flat: linking $::env(TOP_NETLIST) over $::env(BANK_NETLIST)"
+read_verilog $::env(BANK_NETLIST)
+read_verilog $::env(TOP_NETLIST)
 link_design -hier aksu_luf
+foreach bank $banks {
+  if {![llength [get_cells -quiet $bank]]} {
+    error "flat: the top has no partition instance $bank"
+  }
+}
+
+# Count port budgets from the mean arrival of the propagated clocks
+set ::clock_tree_built 1
 read_constraints
+set_propagated_clock [all_clocks]
 
 # The partition SRAMs have one typical view for every corner, like the
 # stream buffers, so they take 10% each way. The top's constraints cannot
@@ -20,21 +41,47 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # Read the parasitics of both levels, the partition's once for each copy
-# The wire estimates of the placement serve until extracted files are named
-# in TOP_SPEF and BANK_SPEF.
-set top_spef $flat_dir/aksu_luf.spef
-if {[info exists ::env(TOP_SPEF)]} {
-  set top_spef $::env(TOP_SPEF)
-}
-set bank_spef $flat_dir/lu_bank.spef
-if {[info exists ::env(BANK_SPEF)]} {
-  set bank_spef $::env(BANK_SPEF)
-}
-puts "flat: reading $top_spef and $bank_spef"
-read_spef $top_spef
+puts "flat: reading $::env(TOP_SPEF) and $::env(BANK_SPEF)"
+read_spef $::env(TOP_SPEF)
 foreach bank $banks {
-  read_spef -path $bank $bank_spef
+  read_spef -path $bank $::env(BANK_SPEF)
 }
+
+# Stop on any driver with loads that the files leave without parasitics
+# A driver without loads, such as an unread input port or an unused
+# output of a cell, has no wire and so no entry in either file.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set channel [open $flat_dir/annotation_$label.rpt w]
+puts $channel $annotation
+close $channel
+if {![regexp {Found [0-9]+ unannotated drivers} $annotation]} {
+  error "flat: the annotation report cannot be read, see $flat_dir/annotation_$label.rpt"
+}
+set unannotated {}
+set unloaded 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {![llength $driver]} {
+    set driver [get_ports -quiet $name]
+  }
+  set loads {}
+  foreach net [get_nets -quiet -of_objects $driver] {
+    set loads [concat $loads [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  }
+  if {[llength $loads]} {
+    lappend unannotated $name
+  } else {
+    incr unloaded
+  }
+}
+if {[llength $unannotated]} {
+  error "flat: [llength $unannotated] loaded drivers have no parasitics, such as [lindex $unannotated 0], see $flat_dir/annotation_$label.rpt"
+}
+puts "flat: every loaded driver has parasitics ($unloaded drivers without loads)"
 
 # Find the worst path of one side through a set of pins
 proc worst_path {pins side} {
@@ -50,13 +97,20 @@ proc worst_path {pins side} {
 # Time every hop of every partition
 # A hop runs between a port register of a partition and a register of the
 # top, one way through the partition's output ports and the other way
-# through its input ports. Each interface is reported on its own.
+# through its input ports. Each interface is reported on its own. Setup is
+# signed off at SS alone, so at FF only hold is read.
 set interfaces {
   out {xout_* cand_* sts_* scan_out*}
   in  {cmd_* xin_* piv_* rst_n scan_in*}
 }
-set report [open $flat_dir/hops.rpt w]
-set line [format "%-8s %-4s %-10s %10s %10s  %s" bank way interface "setup ps" "hold ps" "worst setup path"]
+
+# In shift mode test_mode holds the core reset inactive, so the partition's
+# rst_n carries no edge and has no hop to time
+if {$mode eq "shift"} {
+  dict set interfaces in {cmd_* xin_* piv_* scan_in*}
+}
+set report [open $flat_dir/hops_$label.rpt w]
+set line [format "%-8s %-4s %-10s %10s %10s  %s" bank way interface "setup ps" "hold ps" "worst hold path"]
 puts $report $line
 puts $line
 set worst_setup inf
@@ -76,12 +130,17 @@ foreach bank $banks {
         lappend missing "$bank/$pattern (no timed path)"
         continue
       }
-      lassign $setup setup_slack from to
-      set hold_slack [lindex $hold 0]
-      set worst_setup [expr {min($worst_setup, $setup_slack)}]
+      set setup_slack [lindex $setup 0]
+      lassign $hold hold_slack from to
       set worst_hold [expr {min($worst_hold, $hold_slack)}]
-      set line [format "%-8s %-4s %-10s %10.1f %10.1f  %s -> %s" $bank $way [string trimright $pattern *_] \
-        $setup_slack $hold_slack $from $to]
+      if {$corner eq "SS"} {
+        set worst_setup [expr {min($worst_setup, $setup_slack)}]
+        set setup_text [format %10.1f $setup_slack]
+      } else {
+        set setup_text [format %10s -]
+      }
+      set line [format "%-8s %-4s %-10s %s %10.1f  %s -> %s" $bank $way [string trimright $pattern *_] \
+        $setup_text $hold_slack $from $to]
       puts $report $line
       puts $line
     }
@@ -89,19 +148,25 @@ foreach bank $banks {
 }
 
 # Write the summary of the hops and of the whole design
-set period 1111.0
-set line [format "flat: worst hop setup %.1f ps (%.1f%% of the period), hold %.1f ps" \
-  $worst_setup [expr {100.0 * $worst_setup / $period}] $worst_hold]
+set whole_setup [worst_slack -max]
+set whole_tns [total_negative_slack -max]
+set whole_hold [worst_slack -min]
+if {$corner eq "SS"} {
+  set line [format "flat: %s worst hop setup %.1f ps, hold %.1f ps" $label $worst_setup $worst_hold]
+} else {
+  set line [format "flat: %s worst hop hold %.1f ps" $label $worst_hold]
+}
 puts $report $line
 puts $line
-set line [format "flat: whole design setup %.1f ps, TNS %.1f ps, hold %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set line [format "flat: %s whole design setup %.1f ps, TNS %.1f ps, hold %.1f ps" $label $whole_setup $whole_tns $whole_hold]
 puts $report $line
 puts $line
 close $report
 report_checks -path_delay max -through [get_pins u_bank*/*] -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew capacitance fanout} -digits 1 > $flat_dir/hop_paths.rpt
+  -fields {slew capacitance fanout} -digits 1 > $flat_dir/hop_setup_paths_$label.rpt
+report_checks -path_delay min -through [get_pins u_bank*/*] -group_path_count 10 -endpoint_path_count 1 \
+  -digits 1 > $flat_dir/hop_hold_paths_$label.rpt
+report_checks -path_delay min_max -group_path_count 5 -endpoint_path_count 1 -digits 1 > $flat_dir/worst_paths_$label.rpt
 
 # A hop that cannot be timed is a failure
 if {[llength $missing]} {

@@ -1,0 +1,142 @@
+# aksu_luf shared repairs and reports
+
+# Give the mean of the early and late arrival of one clock at a pin
+proc clock_arrival {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return ""
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# List the clock pins of the registers that launch to a data output or
+# capture from a data input, with the partitions, stream buffers and clock
+# gates left out
+proc port_registers {} {
+  set pins {}
+  set data_ports {}
+  foreach port [get_ports {ld_* ul_* opnd_* axil_*}] {
+    if {[get_full_name $port] ni {axil_clk axil_rst_n}} {
+      lappend data_ports $port
+    }
+  }
+  set starts [get_fanin -to $data_ports -startpoints_only -only_cells]
+  set ends [get_fanout -from $data_ports -endpoints_only -only_cells]
+  foreach cell [concat $starts $ends] {
+    if {[get_full_name $cell] eq "" || [get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
+      dict set pins [get_full_name $pin] 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+# Write the tree figures of each clock at each corner: the mean register
+# arrival, the spread of the port registers about it, and the arrival at
+# the partition clock pins with the latency inside the partition added
+proc report_clock_figures {report_file} {
+  set lines {}
+  set port_pins [port_registers]
+  foreach clock {core_clk axil_clk} {
+    foreach corner $::corners {
+      set mean [mean_clock_arrival $clock $corner]
+      set arrivals {}
+      foreach pin $port_pins {
+        set arrival [clock_arrival $pin $clock $corner]
+        if {$arrival ne ""} {
+          lappend arrivals $arrival
+        }
+      }
+      if {[llength $arrivals]} {
+        set low [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        lappend lines [format "%-8s %-3s mean %6.1f ps, %4d port registers from %6.1f to %6.1f ps (%+.1f / %+.1f)" \
+          $clock $corner $mean [llength $arrivals] $low $high [expr {$low - $mean}] [expr {$high - $mean}]]
+      } else {
+        lappend lines [format "%-8s %-3s mean %6.1f ps, no port registers" $clock $corner $mean]
+      }
+    }
+  }
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [string map {\\ {}} [$inst getName]]
+    }
+  }
+  foreach corner $::corners {
+    foreach inst [lsort $macros] {
+      set pin_arrival [clock_arrival $inst/clk core_clk $corner]
+      lappend lines [format "core_clk %-3s %s/clk at %6.1f ps" $corner $inst $pin_arrival]
+    }
+  }
+  set channel [open $report_file w]
+  puts $channel [join $lines "\n"]
+  close $channel
+  foreach line $lines {
+    puts "clocks: $line"
+  }
+}
+
+# Write setup and hold slack of every corner
+proc report_corner_slack {report_file} {
+  set lines {}
+  foreach corner $::corners {
+    lappend lines [format "%-3s setup %7.1f ps  TNS %9.1f ps  hold %7.1f ps  hold TNS %9.1f ps" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  set channel [open $report_file w]
+  puts $channel [join $lines "\n"]
+  close $channel
+  foreach line $lines {
+    puts "slack: $line"
+  }
+}
+
+# Repair hold with the kit's hold buffers, which the platform bars with its
+# other small cells. Each gives about twice the delay of the smallest
+# buffer in the same area, so hold repair needs about half the cells. They
+# are barred again at once, because their weak drive made slow wires where
+# other repairs took them.
+proc repair_hold {args} {
+  set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+  unset_dont_use $hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $hold_cells
+}
+
+# Extract the routed wires and give them to the timer
+proc read_extracted {spef_file} {
+  set_extraction_rules_file $::platform_dir/rcx_patterns.rules
+  extract_parasitics
+  write_spef $spef_file
+  read_spef $spef_file
+}
+
+# Buffer each input port that still meets logic directly
+# Repair puts a buffer behind almost every port, and may take one out again
+# on a later pass. The ports left bare, such as register file address bits,
+# get one here.
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk axil_clk} || $net eq "NULL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName]
+      incr count
+    }
+  }
+  puts "repair: $count input ports buffered"
+}

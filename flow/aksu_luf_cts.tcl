@@ -1,0 +1,231 @@
+# aksu_luf clock tree and repair
+
+source flow/common_setup.tcl
+source flow/common_checks.tcl
+source flow/common_reports.tcl
+source flow/aksu_luf_clocks.tcl
+
+# Read the partition's timing view of each corner
+foreach corner $corners lib $::env(BANK_LIBS) {
+  read_liberty -corner $corner $lib
+}
+load_stage 4_detail_place
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Estimate clock wires on M5, where the trunks run. The platform's clock
+# value is almost three times the resistance of M5.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Take the stream buffers' clock pins off the clock net
+# The tree builder would put them on a macro tree of their own with the
+# partitions and clock them far from the registers that feed them.
+set buffer_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set iterm [$inst findITerm clk]
+    lappend buffer_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $buffer_pins] stream buffer clock pins held off the tree"
+
+# Build both trees
+# The partitions' clock pins are sinks whose views give the latency inside
+# the partition, which the tree builder balances against the registers.
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Name the driver of a net, or nothing for a net driven by a port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# List the nets from a clock net up to the clock port, or nothing where a
+# clock gate lies on the way
+proc clock_path {net} {
+  set path {}
+  while {1} {
+    lappend path $net
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return $path
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Collect the ungated leaf nets of the core_clk register tree
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $leaf_nets [$net getName]]} {
+    continue
+  }
+  set path [clock_path $net]
+  if {[llength $path] > 1 && [[lindex $path end] getName] eq "clk"} {
+    dict set leaf_nets [$net getName] [net_driver $net]
+  }
+}
+puts "cts: [dict size $leaf_nets] ungated core_clk leaf nets"
+
+# Hang each stream buffer on the register tree through a buffer of its own
+# The buffer is clocked about 40 ps (SS) ahead of the registers, because
+# its inputs need some 50 ps of hold, while its read data, 218 ps after the
+# clock, and its write inputs both have most of a cycle to spare.
+set buffer_lead 40.0
+set estimate_corner [lindex $corners 0]
+set register_mean [mean_clock_arrival core_clk $estimate_corner]
+set clock_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set index 0
+foreach pin $buffer_pins {
+  set macro [$pin getInst]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {[$pin_box xMax] + round(3.0 * $dbu)}]
+  set pin_y [$pin_box yMin]
+
+  # Place the buffer beside the clock pin
+  set buffer [odb::dbInst_create $block $clock_buffer_master stream_clock_buffer_$index]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set macro_net [odb::dbNet_create $block stream_clock_$index]
+  [$buffer findITerm Y] connect $macro_net
+  $pin connect $macro_net
+
+  # Start from the nearest leaf and climb to the level closest to the lead
+  set best ""
+  dict for {name driver} $leaf_nets {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  set chosen ""
+  foreach net [lrange [clock_path [$block findNet $best]] 0 end-1] {
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set arrival [clock_arrival [$macro getName]/clk core_clk $estimate_corner]
+    set lead [expr {$register_mean - $arrival}]
+    puts [format "cts: %s from %s leads the registers by %.1f ps" [$macro getName] [$net getName] $lead]
+    if {$chosen eq "" || abs($lead - $buffer_lead) < abs($chosen_lead - $buffer_lead)} {
+      set chosen $net
+      set chosen_lead $lead
+    }
+  }
+  [$buffer findITerm A] connect $chosen
+  puts [format "cts: %s on %s, lead %.1f ps" [$macro getName] [$chosen getName] $chosen_lead]
+  set_dont_touch [get_cells [$buffer getName]]
+  incr index
+}
+
+# Clock the operand input stage early
+# Its registers take opnd_in straight from the pins with a hold budget of
+# zero from the mean arrival, which would cost some 80 ps (SS) of hold
+# cells on each of 528 bits. Each round lifts the leaf buffers that clock
+# only this stage one level up the tree, until the stage leads the mean
+# by the aim. The long path from stage 1 to stage 2 gains the same time.
+set stage_lead 35.0
+set stage_flops {}
+foreach inst [$block getInsts] {
+  if {[string match {u_opnd.stage1*} [string map {\\ {}} [$inst getName]]] && [string match SDF* [[$inst getMaster] getName]]} {
+    lappend stage_flops $inst
+  }
+}
+set stage_leaves {}
+foreach inst $stage_flops {
+  set net [[$inst findITerm CLK] getNet]
+  set only_stage 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $stage_flops [$iterm getInst]] < 0} {
+      set only_stage 0
+    }
+  }
+  if {$only_stage && [lsearch -exact $stage_leaves $net] < 0} {
+    lappend stage_leaves $net
+  }
+}
+for {set round 0} {$round < 3} {incr round} {
+  set register_mean [mean_clock_arrival core_clk $estimate_corner]
+  set arrivals [lmap inst $stage_flops {clock_arrival [string map {\\ {}} [$inst getName]]/CLK core_clk $estimate_corner}]
+  set lead [expr {$register_mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "cts: operand stage 1 leads the registers by %.1f ps on %d leaf nets" $lead [llength $stage_leaves]]
+  if {$lead >= $stage_lead - 5.0} {
+    break
+  }
+
+  # Lift each leaf buffer to its parent's input net
+  foreach net $stage_leaves {
+    set leaf_buffer [net_driver $net]
+    set parent_net [[$leaf_buffer findITerm A] getNet]
+    set parent [net_driver $parent_net]
+    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+      continue
+    }
+    [$leaf_buffer findITerm A] disconnect
+    [$leaf_buffer findITerm A] connect [[$parent findITerm A] getNet]
+    if {[llength [$parent_net getITerms]] == 1} {
+      odb::dbInst_destroy $parent
+      odb::dbNet_destroy $parent_net
+    }
+  }
+  estimate_parasitics -placement
+}
+connect_supplies
+
+# Count port budgets from the mean clock arrival of the built trees
+read_constraints
+bar_cells
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_figures $report_dir/5_cts_tree.rpt
+report_corner_slack $report_dir/5_cts_before_repair.rpt
+
+# Lift the placement fences
+# They have put the operand stages and the crossbar in place. Kept, they
+# would bar the hold cells that the operand inputs need from the bands in
+# which those registers stand.
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Repair setup at SS and hold at SS and FF
+# The hold margin stays small because the timing already aims at sign-off,
+# which counts what switching neighbours take from hold. Every input port
+# has a hold budget of zero from the mean clock arrival, so its capture
+# register needs a few hold cells, and the buffer limit is raised for them.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_hold -hold_margin 3 -max_buffer_percent 40
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $report_dir/5_cts_placement.rpt
+
+# Report the tree and the repaired timing
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $report_dir/5_cts_skew.rpt
+report_clock_skew -hold -digits 1 >> $report_dir/5_cts_skew.rpt
+report_clock_figures $report_dir/5_cts_tree.rpt
+report_corner_slack $report_dir/5_cts_slack.rpt
+report_placed_design $report_dir/5_cts
+connect_supplies
+check_supplies $report_dir/5_cts_supplies.rpt
+save_stage 5_cts
