@@ -36,7 +36,14 @@ Survivors that no input at the top's ports can reach: ``xin_valid_q`` stuck
 at 1 in a bank (``xin_write`` and ``xin_pivot`` never rise without
 ``xin_valid``) and ``cmd_exchange`` stuck at 1 in the reload of
 ``exchange_row_k`` (``cmd_row2`` does not change during an exchange). The
-other survivors at three lanes are FMA corner cases in lane 2 (a NaN
-multiplicand, an infinite addend, one sticky bit of the addend), a
-leading-zero constant in lane 1, and control registers of the row loop and
-of the pivot registers, whose tests are listed as open in the README.
+FMA survivors at three lanes (a NaN multiplicand and an infinite addend in
+lane 2, one sticky bit of lane 2's addend, a leading-zero constant in lane
+1) are caught by the case ``lane_corners``, added to the special cases' run.
+Of the control survivors, a changed lookahead constant that no lane count
+reaches, the pivot registers loaded without ``piv_valid``, ``column_odd``
+loaded a cycle early, a stale read flag after an unload and a read flag
+kept through reset change no output the ports show. Two more (``lane_tag``
+kept through a core reset) can raise a bank's busy bit in ``STATUS`` for one
+cycle, but only for a core reset in the one cycle of a column when the last
+step's tag sits in that stage; the testbench has no such timed reset yet,
+and the README lists it as open.
