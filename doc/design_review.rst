@@ -52,7 +52,7 @@ First review
        cycle for the unload.
      - Workload run: load_cycles and unload_cycles both 4,096, phase times
        4,366 and 4,372, and ``ld_ready`` and ``ul_valid`` never low inside
-       a panel.
+       a panel (run 004).
    * - R4
      - A register with an asynchronous reset maps to DFFASRHQNx1, which has
        no scan input, and the ASAP7 scan flip-flop has no reset pin, so the
@@ -84,7 +84,8 @@ First review
      - A 16 um routing channel between the two SRAM rows, and 10 um pin
        channels.
      - Partition global route without overflow, with its congestion map in
-       the run record.
+       the run record. Run 010: overflow 0 at global route and no router
+       violation after detailed route.
    * - R7
      - An upright 256x128 buffer spans 84 um of the 136 um half column and
        blocks bank 0's M4 port pins. Turned, it is 84 um wide in a 50 um
@@ -94,7 +95,9 @@ First review
        the column ends (MY, pins east), 52 to 136 um from the center, with
        the operand stages beside them.
      - Top floorplan with legal macros, and the CI check of pin zones, macro
-       orientation and keep-outs.
+       orientation and keep-outs. The check passes on the placed top: both
+       buffers MY, 52.1 to 136.1 um from mid-height, partition ports within
+       36.3 um of it.
    * - R8
      - The SRAM corners draw about 4.1 W/mm2. Scaling a drop of 2.7% at
        1.6 W/mm2 with single-point bumps at 50 um gives about 4.4% at the
@@ -103,7 +106,9 @@ First review
      - Feed points along the M9 straps under each bump pad. The 3% limit is
        split as 2.5% for the top and 0.5% for the partition.
      - Static IR sign-off at both levels with the estimated SRAM power,
-       before the outline is frozen.
+       before the outline is frozen. Runs 010 and 011: 0.16% in the
+       partition, within its 0.5%; 3.15% on the top's VSS, over its 2.5%,
+       open.
    * - R9
      - With three lanes every touched macro still needs a read and a write
        for each row, so factoring takes about 14,600 cycles, not the 14,000
@@ -138,14 +143,20 @@ First review
      - minor
      - The flow's shift constraints leave ``scan_en`` free. Sign-off holds
        it by case analysis.
-     - Shift-mode hold at FF in sign-off.
+     - Shift-mode hold at FF in sign-off. Runs 010 and 011: shift-mode hold
+       met at every corner at both levels (+10.3 ps at FF at the top).
    * - R13
      - About 260 stream wires pass the 12 um west channel, which holds 250
        M4 or 187 M6 tracks.
      - minor
      - Stream pins alternate between M4 and M6, and the channels carry no
        supply straps on those layers.
-     - Channel congestion in the top's global route map.
+     - Channel congestion in the top's global route map, and the CI check
+       of pin layers and supply shapes in the channels. Run 011 routes the
+       top without a router violation; the check finds 130 stream pins on M4
+       and 130 on M6, no two neighbours on one layer, and no supply on M4 or
+       M6 in either channel. The channels' share of the 803 tracks of
+       global route overflow before detailed routing is not broken out.
 
 Second review
 -------------

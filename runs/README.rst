@@ -22,3 +22,13 @@ Run  Commit   Stage reached        WNS    TNS    Hold   Overflow   DRC  Cells   
 011  475fbac  top sign-off         +80.7  0      +10.3  803 (GR)   0    28,392  84,418 (die)   011
 011  475fbac  flat, routed         -1.4   -1.4   -22.6  --         --   --      --             011
 ===  =======  ===================  =====  =====  =====  =========  ===  ======  =============  ======
+
+RTL freeze
+----------
+
+The RTL of commit 1568e9f is frozen. Runs 010 and 011 on it call for no
+change of the RTL: their open items lie in the layout, the grid and the
+sign-off configuration. The partition and die outline that follow from the
+frozen netlist stand in the specification, section Outline: a partition of
+130.086 x 130.140 um and a die of 310.176 x 272.160 um. A later RTL change
+needs a reason from a report, a review or a failing test.
