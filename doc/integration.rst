@@ -128,9 +128,9 @@ Scan
 Scan is muxed-D full scan in a shift mode of its own, with both clocks at
 10 ns. Connect ``scan_in[15:0]`` and ``scan_out[15:0]`` to the tile's scan
 network, and hold ``scan_en`` and ``test_mode`` high while you shift. Top
-chain c passes a segment of the top and then chain c mod 4 of partition
-c div 4. Lockup latches sit at each change of level, so you need none at the
-block's pins. The chains are stitched after placement, so their order and
+chain c passes chain c mod 4 of partition c div 4 and then a segment of the
+top. Lockup latches sit at each change of level and clock, so you need none
+at the block's pins. The chains are stitched after placement, so their order and
 lengths come from the delivered netlist, and an RTL simulation shows
 ``scan_out`` tied low. ``scan_en`` is also the test enable of every clock
 gate and has a buffer tree of its own inside the block.

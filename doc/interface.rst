@@ -217,9 +217,10 @@ Scan
 
 In shift mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 10 ns and
 every register except the reset synchronizer stages shifts on one of the 16
-chains. Top chain c passes through a top segment and then chain c mod 4 of
-partition c div 4. The chains are stitched after placement, and in the RTL
-``scan_out`` is tied low.
+chains. Top chain c enters chain c mod 4 of partition c div 4 straight
+from ``scan_in[c]``, as the RTL connects them, and then passes a lockup
+latch and a segment of the top to ``scan_out[c]``. The chains are stitched
+after placement, and in the RTL ``scan_out`` is tied low.
 
 Partition ports of ``lu_bank``
 ------------------------------

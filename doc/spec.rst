@@ -508,9 +508,11 @@ shift       1          1            both at 10 ns (100 MHz)
 
 Scan is muxed-D full scan. Every register except the reset synchronizer
 stages lies on a chain. The top has 16 chains (``scan_in[15:0]`` to
-``scan_out[15:0]``), and each partition has four. Top chain c runs through a
-segment of the top and then chain c mod 4 of partition c div 4, with a
-lockup latch at each change of level. The chains are stitched after
+``scan_out[15:0]``), and each partition has four. Top chain c runs from
+``scan_in[c]`` through chain c mod 4 of partition c div 4, as the RTL
+connects them, and then through a lockup latch and a segment of the top to
+``scan_out[c]``. The chain that carries the ``axil_clk`` registers passes a
+second lockup latch at that change of clock. The chains are stitched after
 placement, so in the RTL the ``scan_out`` ports are tied low.
 
 Clock gates are ASAP7 ICG cells behind ``aksu_clock_gate``. The test enable

@@ -47,8 +47,10 @@ clock wires estimated on M5. The partition's clock pins are sinks whose
 views give the latency inside the partition (213 to 284 ps at SS, 135 to
 185 ps at FF), and the tree builder balances that against the top's
 registers. The partition pins are reached some 110 to 125 ps (SS) after the
-root, so that the partition's own registers fall 20 to 30 ps after the
-mean of the top's. axil_clk is balanced with core_clk to within 80 ps at
+root, so that by the views the partition's own registers fall 20 to 30 ps
+after the mean of the top's. In the flat run they come 28 ps (SS) ahead of
+it instead (295 against 323 ps), since the views' clock tree path is
+longer than the partition's extracted tree. axil_clk is balanced with core_clk to within 80 ps at
 SS. A first tree on the placed abstract, whose clock pin carries the 1.9 pF
 of the unbuffered placed partition, came out 51 levels deep with 1.1 ns of
 skew, so the tree needs the routed views.
@@ -122,17 +124,38 @@ The outer operand pins stood at the partition edge. They are now 1 um
 clear of it, and the route has been clean since. The extraction of that
 first route also showed that the stage reports had timed without any
 parasitics after ``extract_parasitics``, which keeps them in the database
-only. The stage now writes and reads the SPEF, and then repairs slew, setup
-and hold on the extracted wires, routes the changes and extracts again.
+only, so the stage now writes and reads the SPEF before it reports.
+
+A first repair round of the flow's own on the extracted wires (setup,
+then hold with 806 buffers) left ``ld_data`` to ``write_data_q`` at
+-31.2 ps, because hold repair had put three hold buffers on those paths and
+resized their slew buffer to a hold buffer, and its second route left two
+M2 markers. The stage now calls the tool layer's step after detailed
+routing, which mends the last markers and repairs setup and hold on
+extracted wires, routing after each round. That route came out with no
+marker, +8.5 ps of setup and hold within 7 ps of zero by the flow's own
+reading, which sign-off then read as +10.3 ps at FF.
+
+The first whole run also showed that every input port must have a buffer
+before logic (7 register file address inputs had none) and that the scan
+chains changed the partitions' ``scan_in`` pins against the RTL. The global
+route stage and the routed repair now put a buffer behind any input that
+still meets logic, and each top chain now enters its partition chain
+straight from ``scan_in``, as the RTL connects them, and runs through a
+lockup latch and its segment of top flops to ``scan_out``.
 
 Sign-off
 --------
 
 The second whole run (``SIGNOFF FAIL``, 26 checks passed) timed the top
-at +80.7 ps of setup at SS and +10.3 ps of hold at FF in both modes.
-Structure, equiv, rtl and lvs, which the first run had failed, passed (the
-partition's GDS is now merged at its four places). Four checks stay open
-and stand in the pending list with their figures::
+at +80.7 ps of setup at SS and +10.3 ps of hold at FF in both modes, with a
+port register skew of 25 ps and a clock skew of 99.7 ps (stage 1 of the
+operand bus included). Structure, equiv, rtl, drc and lvs, which the first
+run had failed, passed: the partition's GDS is now merged at its four
+places (the first merge looked for the partition's LEF beside the DEF and
+placed the three mirrored copies one width off), and the unread register
+file inputs are listed. Levels passed on the partition's passing run. Four
+checks failed::
 
   FAIL  crossings    unlisted/func: 16 crossings with no [[crossing]] entry:
                      scan_in[15] (asynchronous) to u_bank3.scan_in[3]
@@ -141,10 +164,23 @@ and stand in the pending list with their figures::
   FAIL  ir           drop/VSS: 3.1504 % (at most 2.5), 22.1 mV
   ERROR record       runs/signoff.csv has no row for aksu_luf
 
-The slew misses are on scan enable pins in the centre column. The VSS drop
-was 2.77% in the first run and 3.15% in the second, at a clock leaf buffer
-near the north-east corner (178.6, 262.4 um); its cause is not analysed
-yet. The top draws 265 mW with the estimated SRAM power.
+The crossing is the partitions' ``scan_in`` pins, which the new chain order
+feeds from the ports. It is listed as static for functional mode, since
+scan_en keeps every partition flop on its functional input there, and a
+run of that check alone passed. The other three stand in the pending list.
+
+The slew misses are on the scan_en tree in the centre column. The flow's
+functional constraints hold scan_en by case analysis, so repair passes the
+tree by, and its long branches reach 364 ps at SS.
+
+The VSS drop was 2.77% in the first run, and 3.15% in the second, where
+each partition counts with its own run's 59.65 mW and the top draws 265 mW
+in all. The worst point (178.6, 262.4 um) lies at the north end of the
+centre column, 36 um past the last VSS bump row (y = 226 um), because the
+next row would put its pad over the die edge. VDD has a row at 246 um and
+passes. Straps of 2 um on M8 and M9 (from 1.6 um) and M8 every 10 um (from
+20) were not enough. The next step is wider M7 straps, which run upright
+beside M9 and carry about a third of the current that M9 does today.
 
 Flat timing
 -----------
@@ -164,9 +200,25 @@ shift  SS      +4,463.6         +83.7           +3,171.4          -22.6
 shift  FF      --               +34.4           +4,514.5          -13.5
 =====  ======  ===============  ==============  ================  ===============
 
-Every hop meets. The whole design misses hold by up to 22.6 ps and setup
-by 1.4 ps where each level's own run passes; the paths behind these misses
-are not analysed yet. They stand in the pending list as the flat timing's.
+Every hop meets. The worst functional hops are ``cand`` at +155.5 ps of
+setup (SS) and ``xout`` at +34.4 ps of hold (FF). The worst hop of all is
+the scan link from a partition's last flop to its lockup latch (+32.7 ps
+setup at SS in functional mode).
 
-Not run here: a second routing seed, metal density fill, and a sign-off
-run with the partition's own run passed on the same GDS.
+The whole design misses hold by up to 22.6 ps and setup by 1.4 ps on port
+paths alone (``ld_data`` to ``write_data_q``, for instance), where the
+top's own run passes. In the flat design the mean clock arrival counts the
+partitions' registers, which arrive 28 ps (SS) ahead of the top's, so the
+mean falls from 323 to 302 ps and every port budget moves with it. These
+misses stand in the pending list as the flat timing's.
+
+The script stops on bad input. With a missing top SPEF it ends with
+``flat: TOP_SPEF (build/signoff/aksu_luf/parasitics/XX.spef) cannot be
+read``, and with ``u_bank3`` renamed in the top's netlist with ``flat: the
+top has no partition instance u_bank3``, both with exit code 1.
+
+Not run here: a whole sign-off run after the crossing entry (only that
+check was run), a second routing seed, metal density fill, and the fixes
+for the IR drop and the scan_en slew. The routed stage of the second run
+was run by hand with the flow's script and settings, and its database was
+taken into the stage folder.
