@@ -218,7 +218,7 @@ ci-aksu_luf: $(AKSU_LUF)/3_global_place.def
 	done
 
 # Constraints of the placed top by the sign-off command
-early-aksu_luf: $(AKSU_LUF)/3_global_place.def
+early-aksu_luf: $(AKSU_LUF)/3_global_place.def views-lu_bank
 	signoff run signoff/aksu_luf.toml --early $< --out $(AKSU_LUF)/signoff_early -j $(THREADS)
 
 clean-aksu_luf:

@@ -930,7 +930,7 @@ def check_top_layers(check, design, flow_scripts):
 
 
 def check_top_scan(check, design, masters, synchronizers):
-    """Chains from each scan_in port through a top segment and a lockup latch into a partition chain."""
+    """Chains from each scan_in port through a partition chain, a lockup latch and a top segment to scan_out."""
     components = design["components"]
     sinks = {}
     drivers = {}
@@ -1007,20 +1007,43 @@ def check_top_scan(check, design, masters, synchronizers):
         end = "scan_out[%d]" % chain
         bank = "u_bank%d" % (chain // BANK_CHAINS)
         bank_chain = chain % BANK_CHAINS
+        wanted = "scan_in[%d]" % bank_chain
         flops = 0
         latches = 0
-        previous = None
         entered = False
+        finished = False
         fault = ""
+
+        # Enter the partition chain straight from the port
         net = iterm_net.get(("PIN", start))
+        found = reach(net) if net is not None else []
         if net is None:
             fault = "no net on %s" % start
+        elif [(kind, owner, pin) for kind, owner, pin in found] != [("partition", bank, wanted)]:
+            fault = "%s reaches %s (%s %s expected)" % (
+                start, ", ".join("%s %s" % (owner, pin) for _, owner, pin in found) or "nothing", bank, wanted)
+        else:
+            entered = True
+
+        # Leave it through a lockup latch into the top segment
+        previous = ("partition", bank, clock_root(iterm_net.get((bank, "clk")))) if entered else None
+        net = drivers.get((bank, "scan_out[%d]" % bank_chain)) if entered else None
+        if entered and net is None:
+            fault = "%s scan_out[%d] has no net" % (bank, bank_chain)
         while net is not None and not fault:
             found = reach(net)
             if len(found) != 1:
-                fault = "%d next scan inputs after %d flops" % (len(found), flops)
+                fault = "%d next scan inputs after %d top flops" % (len(found), flops)
                 break
             kind, owner, pin = found[0]
+            if previous[0] == "partition" and kind != "latch":
+                fault = "leaves %s without a lockup latch" % bank
+                break
+            if kind == "port":
+                if pin != end:
+                    fault = "ends at %s (%s expected)" % (pin, end)
+                finished = not fault
+                break
             if kind == "flop":
                 if owner in visited:
                     fault = "%s twice" % owner
@@ -1033,8 +1056,8 @@ def check_top_scan(check, design, masters, synchronizers):
                     fault = "%s has no output net" % owner
             elif kind == "latch":
                 clock = clock_root(iterm_net.get((owner, "CLK")))
-                if previous is not None and clock != previous[2]:
-                    fault = "lockup latch %s on %s behind a flop on %s" % (owner, clock, previous[2])
+                if clock != previous[2]:
+                    fault = "lockup latch %s on %s behind %s on %s" % (owner, clock, previous[1], previous[2])
                     break
                 lockups.add(owner)
                 latches += 1
@@ -1042,31 +1065,12 @@ def check_top_scan(check, design, masters, synchronizers):
                 net = drivers.get((owner, "Q"))
                 if net is None:
                     fault = "%s has no output net" % owner
-            elif kind == "partition":
-                wanted = "scan_in[%d]" % bank_chain
-                if (owner, pin) != (bank, wanted):
-                    fault = "enters %s %s (%s %s expected)" % (owner, pin, bank, wanted)
-                    break
-                if previous is None or previous[0] != "latch":
-                    fault = "enters %s without a lockup latch" % owner
-                    break
-                bank_clock = clock_root(iterm_net.get((owner, "clk")))
-                if previous[2] != bank_clock:
-                    fault = "lockup latch on %s, %s on %s" % (previous[2], owner, bank_clock)
-                    break
-                leaving = drivers.get((owner, "scan_out[%d]" % bank_chain))
-                ends = [pin if kind == "port" else "%s %s" % (owner, pin) for kind, owner, pin in reach(leaving)] if leaving is not None else []
-                if ends != [end]:
-                    fault = "%s scan_out[%d] reaches %s" % (owner, bank_chain, ", ".join(ends) or "no port")
-                    break
-                entered = True
-                break
             else:
-                fault = "reaches %s without entering %s" % (pin, bank)
+                fault = "enters %s %s a second time" % (owner, pin)
                 break
-        check.item("scan chain %d" % chain, not fault and entered and flops > 0,
-                   "%s to %s, %d top flops, lockup latches %d, then %s chain %d%s" % (
-                       start, end, flops, latches, bank, bank_chain,
+        check.item("scan chain %d" % chain, not fault and entered and finished and flops > 0,
+                   "%s to %s, %s chain %d, then lockup latches %d and %d top flops%s" % (
+                       start, end, bank, bank_chain, latches, flops,
                        (", " + fault) if fault else "" if flops else ", no top segment"))
 
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
