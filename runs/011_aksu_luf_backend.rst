@@ -217,6 +217,17 @@ The script stops on bad input. With a missing top SPEF it ends with
 read``, and with ``u_bank3`` renamed in the top's netlist with ``flat: the
 top has no partition instance u_bank3``, both with exit code 1.
 
+Scan shift
+----------
+
+The scan shift simulation (``make scan-sim``) on the final netlists of this
+run and of the partition's passing run traced 16 chains of 1,339 to 1,412
+bits, each from its scan input through a partition chain, one lockup latch
+(two on the chain that carries the ``axil_clk`` registers) and the top's
+segment, with 5,563 top and 3,987 partition scan flops all on chains and
+only the four synchronizer stages off them, and shifted a random pattern
+through every chain at 10 ns: ``SCAN PASS``, 16 of 16.
+
 Not run here: a whole sign-off run after the crossing entry (only that
 check was run), a second routing seed, metal density fill, and the fixes
 for the IR drop and the scan_en slew. The routed stage of the second run
