@@ -95,9 +95,9 @@ abstract-lu_bank: $(LU_BANK)/abstract/lu_bank.lef
 $(LU_BANK)/abstract.sum: $(LU_BANK)/4_detail_place.def flow/lu_bank_abstract.tcl $(LU_BANK_FLOW) FORCE
 	$(fingerprint)
 
-$(LU_BANK)/abstract/lu_bank.lef $(LU_BANK)/abstract/lu_bank_slow.lib &: $(LU_BANK)/abstract.sum
+$(LU_BANK)/abstract/lu_bank.lef $(LU_BANK)/abstract/lu_bank_SS.lib &: $(LU_BANK)/abstract.sum
 	@echo "make: abstract of lu_bank"
-	@rm -f $(LU_BANK)/abstract/lu_bank.lef $(LU_BANK)/abstract/lu_bank_slow.lib
+	@rm -f $(LU_BANK)/abstract/lu_bank.lef $(LU_BANK)/abstract/lu_bank_SS.lib
 	$(LU_BANK_ENV) $(call layout,flow/lu_bank_abstract.tcl) 2>&1 | tee $(LU_BANK)/logs/abstract.log
 
 # Floorplan and scan targets of a placed stage (CHECK_STAGE)
@@ -292,4 +292,19 @@ signoff:
 # targets to CI_TARGETS before this point.
 CI_TARGETS += model-test cases-check unit smoke probe check-floorplan-selftest check-floorplan-selftest-aksu_luf check-resets-selftest xprop-sim \
   ci-lu_bank equiv-lu_bank early-lu_bank ci-aksu_luf check-floorplan-aksu_luf early-aksu_luf check-resets bench-lu_bank bench-aksu_luf
-ci: $(CI_TARGETS)
+# Each target counts as one check. A failed one does not stop the others,
+# and the last line counts both.
+ci:
+	@mkdir -p $(BUILD); rm -f $(BUILD)/ci_summary.txt; \
+	passed=0; failed=0; failures=""; \
+	for target in $(CI_TARGETS); do \
+	  echo "ci: running $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then \
+	    passed=$$((passed + 1)); echo "ci: $$target passed"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$target"; echo "ci: $$target FAILED"; \
+	  fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "ci: failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci_summary.txt; \
+	test $$failed -eq 0
