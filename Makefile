@@ -179,6 +179,8 @@ check-floorplan-selftest-aksu_luf:
 
 # Top level
 -include flow/aksu_luf.mk
+-include flow/views.mk
+-include flow/handoff.mk
 
 # Verification
 
@@ -270,6 +272,22 @@ xprop-sim:
 	$(call simulate,tests/xprop/reset_xprop_tb.f,reset_xprop_tb,1) 2>&1 | tee $(BUILD)/xprop/reset_xprop.log
 	grep -q '^XPROP PASS' $(BUILD)/xprop/reset_xprop.log
 
+# Static drop of both levels on each rail, from their sign-off runs, within
+# the 3% that the rail may lose in all
+.PHONY: ir-budget ir-budget-selftest
+ir-budget:
+	python3 scripts/check_ir_budget.py $(BUILD)/signoff/lu_bank/report.json $(BUILD)/signoff/aksu_luf/report.json
+
+ir-budget-selftest:
+	python3 scripts/check_ir_budget.py tests/cases/ir_budget/bank.json tests/cases/ir_budget/top_good.json
+	@for bad in top_over top_no_vss; do \
+	  if python3 scripts/check_ir_budget.py tests/cases/ir_budget/bank.json tests/cases/ir_budget/$$bad.json; then \
+	    echo "ir-budget-selftest: FAIL, $$bad passed"; exit 1; \
+	  fi; \
+	  echo "ir-budget-selftest: caught $$bad"; \
+	done
+	@echo "ir-budget-selftest: PASS"
+
 # RTL, testbench, coverage and mutants by the sign-off command, each level in its own folder
 bench-lu_bank:
 	signoff run signoff/lu_bank.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench/lu_bank -j $(THREADS)
@@ -286,11 +304,11 @@ signoff:
 	$(MAKE) signoff-aksu_luf
 	$(MAKE) flat-timing-aksu_luf
 	$(MAKE) scan-sim SCAN_TOP_NETLIST=$(BUILD)/signoff/aksu_luf/layout/final.v SCAN_BANK_NETLIST=$(BUILD)/signoff/lu_bank/layout/final.v
-	$(MAKE) xprop-sim probe check-resets
+	$(MAKE) xprop-sim probe check-resets ir-budget
 
 # Continuous integration. Level fragments and later checks add their
 # targets to CI_TARGETS before this point.
-CI_TARGETS += model-test cases-check unit smoke probe check-floorplan-selftest check-floorplan-selftest-aksu_luf check-resets-selftest xprop-sim \
+CI_TARGETS += model-test cases-check unit smoke probe check-floorplan-selftest check-floorplan-selftest-aksu_luf check-resets-selftest ir-budget-selftest xprop-sim \
   ci-lu_bank equiv-lu_bank early-lu_bank ci-aksu_luf check-floorplan-aksu_luf early-aksu_luf check-resets bench-lu_bank bench-aksu_luf
 # Each target counts as one check. A failed one does not stop the others,
 # and the last line counts both.
