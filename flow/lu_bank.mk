@@ -59,7 +59,6 @@ $(LU_BANK)/8_final.gds: $(LU_BANK)/8_final.def flow/lu_bank_gds.py
 # database as input, and each other corner is written in a session of its
 # own, since with several corners loaded every view takes the slow delays.
 $(LU_BANK)/abstract.sum: $(LU_BANK)/8_final.def
-$(LU_BANK)/abstract/lu_bank_SS.lib: $(LU_BANK)/abstract/lu_bank.lef
 
 define lu_bank_view
 $(LU_BANK)/abstract/lu_bank_$(1).lib: $(LU_BANK)/abstract.sum
