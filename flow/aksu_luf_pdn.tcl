@@ -13,27 +13,33 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -starts_with POWER
 
 # Bumps
-# The tile has one VDD and one VSS bump every 40 um each way, VSS 10 um east
-# and 20 um north of VDD. The pattern is centred on the die.
+# The tile has one VDD and one VSS bump every 40 um each way. Both rails
+# share each bump row, VSS 20 um west of VDD, so that every rail has a row
+# 16 um inside the north and the south edge. The rows and columns are
+# centred on the die, and VSS takes the outer columns.
 set bump_pitch 40.0
-set vss_shift {10.0 20.0}
-set vdd_column [expr {fmod($die_width / 2 - [lindex $vss_shift 0] / 2, $bump_pitch)}]
-set vdd_row [expr {fmod($die_height / 2 - [lindex $vss_shift 1] / 2, $bump_pitch)}]
+set vss_shift {-20.0 0.0}
+set vdd_column [expr {fmod($die_width / 2 - $bump_pitch / 2, $bump_pitch) + $bump_pitch / 2}]
+set vdd_row [expr {fmod($die_height / 2, $bump_pitch)}]
+if {$vdd_row < 8.0} {
+  set vdd_row [expr {$vdd_row + $bump_pitch / 2}]
+}
 
 # Mesh over the die
-# VDD and VSS straps alternate every 10 um on M9, so that a VDD strap runs
-# under every VDD bump column and a VSS strap under every VSS column, and
-# each bump pad lies over a strap of its own net. M8 alternates every 5 um.
-# Both take the layers' widest strap of 2 um. With 1.6 um straps and M8 at
-# the pitch of M9, VSS dropped 2.77% at the north and south ends of the
-# centre column, which lie furthest from the bump rows.
+# Each bump column has two M9 straps of its own net, 5 um either side of
+# it, so that the pairs alternate VDD and VSS every 20 um and each 16 um
+# pad lies over both straps of its net. M8 alternates every 5 um. Both take
+# the layers' widest strap of 2 um.
 set strap_width 2.0
 set m8_pitch 10.0
-set m9_pitch 20.0
 add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing [expr {$m8_pitch / 2 - $strap_width}] -pitch $m8_pitch \
   -offset [expr {fmod($vdd_row, $m8_pitch)}] -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {$m9_pitch / 2 - $strap_width}] -pitch $m9_pitch \
-  -offset [expr {fmod($vdd_column, $m9_pitch)}] -starts_with POWER
+foreach net {VDD VSS} column [list $vdd_column [expr {$vdd_column + [lindex $vss_shift 0]}]] {
+  foreach side {-5.0 5.0} {
+    set centre [expr {fmod($column + $side + 2 * $bump_pitch, $bump_pitch)}]
+    add_pdn_stripe -grid top -layer M9 -nets $net -width $strap_width -pitch $bump_pitch -offset $centre
+  }
+}
 
 # Vias of the top grid
 # The cut pitches keep the V6 and V8 arrays at the spacing that the rule
