@@ -72,7 +72,7 @@ $(AKSU_LUF)/3_global_place.def: $(AKSU_LUF)/3_global_place.sum
 	$(AKSU_LUF_ENV) $(call layout,flow/aksu_luf_global_place.tcl) 2>&1 | tee $(AKSU_LUF)/logs/3_global_place.log
 
 # Repair, detailed placement and placed timing
-$(AKSU_LUF)/4_detail_place.sum: $(AKSU_LUF)/3_global_place.def flow/aksu_luf_detail_place.tcl $(AKSU_LUF_FLOW) FORCE
+$(AKSU_LUF)/4_detail_place.sum: $(AKSU_LUF)/3_global_place.def flow/aksu_luf_detail_place.tcl flow/aksu_luf_clocks.tcl $(AKSU_LUF_FLOW) FORCE
 	$(fingerprint)
 
 $(AKSU_LUF)/4_detail_place.def: $(AKSU_LUF)/4_detail_place.sum

@@ -95,6 +95,18 @@ proc report_corner_slack {report_file} {
   }
 }
 
+# Repair slew, load and fanout with the scan controls free
+# The functional constraints hold scan_en and test_mode by case analysis,
+# and the timer gives a constant net no slew, so repair would buffer their
+# trees for fanout alone. Their long branches in the centre column then
+# reached 364 ps at SS against the 320 ps limit.
+proc repair_design_with_scan {args} {
+  set controls [get_ports {scan_en test_mode}]
+  unset_case_analysis $controls
+  repair_design {*}$args
+  set_case_analysis 0 $controls
+}
+
 # Repair hold with the kit's hold buffers too, which the platform bars with
 # its other small cells. With them the tree stage needed 3,225 hold cells
 # instead of 6,178. They are barred again at once, because other repairs

@@ -2,11 +2,12 @@
 
 source flow/common_setup.tcl
 source flow/common_checks.tcl
+source flow/aksu_luf_clocks.tcl
 load_stage 3_global_place
 
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan
 detailed_placement
 
 # Repair setup at the slow corner and legalize again
