@@ -188,6 +188,102 @@ for {set round 0} {$round < 3} {incr round} {
   }
   estimate_parasitics -placement
 }
+# Read a view's clock tree path at zero input slew, the mean of rise and fall
+proc view_clock_latency {lib_file} {
+  set channel [open $lib_file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set in_path 0
+  set values {}
+  foreach line $lines {
+    if {[string match {*timing_type : max_clock_tree_path;*} $line]} {
+      set in_path 1
+    } elseif {[regexp {^\s*(timing|pin|bus)\s*\(} $line]} {
+      set in_path 0
+    } elseif {$in_path && [regexp {values\("([-0-9.]+)} $line -> value]} {
+      lappend values $value
+    }
+  }
+  if {[llength $values] != 2} {
+    error "cts: found [llength $values] max clock tree path tables in $lib_file, not 2"
+  }
+  expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
+}
+
+# Clock the partitions' registers at the mean of the top's
+# The tree builder balances a partition pin by its view's clock tree path
+# only roughly, and its first tree clocked the partitions' registers 18 to
+# 27 ps (SS) after the top's. Each partition pin gets a buffer of its own,
+# hung on the level of its old clock path that brings the pin nearest the
+# mean less the view's latency.
+set view_latency [view_clock_latency [lindex $::env(BANK_LIBS) 0]]
+set register_mean [mean_clock_arrival core_clk $estimate_corner]
+set bank_aim [expr {$register_mean - $view_latency}]
+set old_leaves {}
+set index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lu_bank"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set old_net [$pin getNet]
+  set path [lrange [clock_path $old_net] 0 end-1]
+  lappend old_leaves $old_net
+  $pin disconnect
+
+  # Place the buffer just outside the partition edge nearest the pin
+  set pin_box [$pin getBBox]
+  set bank_box [$inst getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set gap [expr {round(3.0 * $dbu)}]
+  set edges [list \
+    [expr {$pin_x - [$bank_box xMin]}] [list [expr {[$bank_box xMin] - $gap}] $pin_y] \
+    [expr {[$bank_box xMax] - $pin_x}] [list [expr {[$bank_box xMax] + $gap}] $pin_y] \
+    [expr {$pin_y - [$bank_box yMin]}] [list $pin_x [expr {[$bank_box yMin] - $gap}]] \
+    [expr {[$bank_box yMax] - $pin_y}] [list $pin_x [expr {[$bank_box yMax] + $gap}]]]
+  set nearest ""
+  foreach {distance location} $edges {
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set buffer_location $location
+    }
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer_master bank_clock_buffer_$index]
+  $buffer setLocation {*}$buffer_location
+  $buffer setPlacementStatus PLACED
+  set bank_net [odb::dbNet_create $block bank_clock_$index]
+  [$buffer findITerm Y] connect $bank_net
+  $pin connect $bank_net
+
+  # Try each level of the old path
+  set chosen ""
+  foreach net $path {
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set arrival [clock_arrival [$inst getName]/clk core_clk $estimate_corner]
+    puts [format "cts: %s from %s at %.1f ps, aim %.1f ps" [$inst getName] [$net getName] $arrival $bank_aim]
+    if {$chosen eq "" || abs($arrival - $bank_aim) < abs($chosen_arrival - $bank_aim)} {
+      set chosen $net
+      set chosen_arrival $arrival
+    }
+  }
+  [$buffer findITerm A] connect $chosen
+  puts [format "cts: %s on %s, its registers %+.1f ps from the mean" [$inst getName] [$chosen getName] \
+    [expr {$chosen_arrival + $view_latency - $register_mean}]]
+  set_dont_touch [get_cells [$buffer getName]]
+  incr index
+}
+
+# Remove the leaf buffers that the partitions leave without loads
+foreach net [lsort -unique $old_leaves] {
+  if {[llength [$net getITerms]] == 1} {
+    set driver [net_driver $net]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+estimate_parasitics -placement
 connect_supplies
 
 # Count port budgets from the mean clock arrival of the built trees
@@ -212,7 +308,7 @@ foreach region [$block getRegions] {
 # which counts what switching neighbours take from hold. Every input port
 # has a hold budget of zero from the mean clock arrival, so its capture
 # register needs a few hold cells, and the buffer limit is raised for them.
-repair_design
+repair_design_with_scan
 repair_timing -setup -setup_margin 10
 repair_hold -hold_margin 3 -max_buffer_percent 40
 detailed_placement

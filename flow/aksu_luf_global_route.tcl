@@ -34,7 +34,7 @@ global_route \
 estimate_parasitics -global_routing
 report_corner_slack $report_dir/6_global_route_before_repair.rpt
 global_route -start_incremental
-repair_design
+repair_design_with_scan
 repair_timing -setup -setup_margin 5
 repair_hold -hold_margin 0 -max_buffer_percent 40
 buffer_bare_inputs
