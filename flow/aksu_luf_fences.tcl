@@ -84,11 +84,12 @@ set band_depth [expr {ceil($stage_area / 0.6 / ($column_right - $buffer_right) /
 fence operand_north {u_opnd.stage1*} [list [list $buffer_right [expr {$die_height - $band_depth}] $column_right $die_height]]
 fence operand_south {u_opnd.stage2*} [list [list $buffer_right 0 $column_right $band_depth]]
 
-# Keep the crossbar, pivot select and reciprocal within 52 um of mid-height,
-# and leave a strip east of them for the sequencer and the register file
-# The strip is 25 um wide. At 15 um the sequencer was packed against the
-# fence edge, across the hops to the east partitions, and global routing
-# asked up to 141% of the tracks there.
-set east_strip 25.0
-fence crossbar {u_crossbar.* u_sequencer.u_pivot_select.* u_sequencer.u_recip.*} \
-  [list [list $column_left [expr {$centre_y - 52.0}] [expr {$column_right - $east_strip}] [expr {$centre_y + 52.0}]]]
+# The crossbar, pivot select and reciprocal have no fence
+# Fenced into the west half of the column, with the sequencer and register
+# file in a strip east of it, the crossbar packed its east edge and every
+# hop to the east partitions crossed there: global routing overflowed by
+# 927 tracks at x = 150 to 155 um. Fences keep every other cell out of their
+# area, so one over the whole column width pushed the sequencer and the
+# unload path out of the middle band, and 2,963 nets then had to cross into
+# the south third. Global placement reports how far the three lie from
+# mid-height.
