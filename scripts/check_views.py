@@ -1,0 +1,304 @@
+#!/usr/bin/env python3
+"""Partition timing view against the extracted partition."""
+
+import argparse
+import bisect
+import fnmatch
+import re
+import sys
+
+# A difference fails beyond the larger of these. 3 ps is the hold margin
+# to which the top's tree stage repairs, so an error within it is covered
+# there. A long delay also carries the table model's own error, which grows
+# with it: 2% is half the 4% by which sign-off reads late data slower than
+# the cell tables, which a table can follow only in part.
+FLOOR_PS = 3.0
+SHARE = 0.02
+
+GROUP_PATTERNS = "xout_* cand_* sts_* scan_out* cmd_* xin_* piv_* rst_n scan_in*"
+
+TOKEN = re.compile(r'([A-Za-z_]\w*)\s*\(([^)]*)\)\s*\{|\}|([A-Za-z_]\w*)\s*(?::\s*([^;]*)|\(([^)]*)\))\s*;')
+
+
+class ViewError(Exception):
+    pass
+
+
+def parse_liberty(path):
+    with open(path) as handle:
+        text = handle.read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
+    root = {"kind": "root", "name": "", "attrs": {}, "groups": []}
+    stack = [root]
+    for match in TOKEN.finditer(text):
+        if match.group(1):
+            node = {"kind": match.group(1), "name": match.group(2).strip().strip('"'), "attrs": {}, "groups": []}
+            stack[-1]["groups"].append(node)
+            stack.append(node)
+        elif match.group(0) == "}":
+            if len(stack) == 1:
+                raise ViewError(f"{path}: unbalanced braces")
+            stack.pop()
+        else:
+            value = match.group(4) if match.group(4) is not None else match.group(5)
+            stack[-1]["attrs"].setdefault(match.group(3), []).append(value.strip())
+    libraries = [node for node in root["groups"] if node["kind"] == "library"]
+    if len(stack) != 1 or not libraries:
+        raise ViewError(f"{path}: no complete library group")
+    return libraries[0]
+
+
+def attribute(node, name, default=None):
+    values = node["attrs"].get(name)
+    return values[0].strip('"') if values else default
+
+
+def numbers(text):
+    return [float(value) for value in text.replace('"', " ").replace(",", " ").split()]
+
+
+class Table:
+    def __init__(self, node, templates):
+        template = templates.get(node["name"], {})
+        self.variables = []
+        self.axes = []
+        for index in (1, 2):
+            variable = attribute(template, f"variable_{index}") if template else None
+            axis = attribute(node, f"index_{index}") or (attribute(template, f"index_{index}") if template else None)
+            if variable is None:
+                break
+            self.variables.append(variable)
+            self.axes.append(numbers(axis))
+        rows = [numbers(row) for row in re.findall(r'"([^"]*)"', node["attrs"]["values"][0])]
+        self.values = rows if len(self.axes) == 2 else [sum(rows, [])]
+
+    def at(self, **points):
+        try:
+            coordinates = [points[variable] for variable in self.variables]
+        except KeyError as missing:
+            raise ViewError(f"table indexed by {self.variables}, no figure for {missing}")
+        if not self.axes:
+            return self.values[0][0]
+        if len(self.axes) == 1:
+            return interpolate(self.axes[0], self.values[0], coordinates[0])
+        column = [interpolate(self.axes[1], row, coordinates[1]) for row in self.values]
+        return interpolate(self.axes[0], column, coordinates[0])
+
+
+def interpolate(axis, values, point):
+    if len(axis) == 1:
+        return values[0]
+    upper = min(max(bisect.bisect_right(axis, point), 1), len(axis) - 1)
+    lower = upper - 1
+    share = (point - axis[lower]) / (axis[upper] - axis[lower])
+    return values[lower] + share * (values[upper] - values[lower])
+
+
+def read_view(path):
+    library = parse_liberty(path)
+    templates = {node["name"]: node for node in library["groups"] if node["kind"] == "lu_table_template"}
+    cells = [node for node in library["groups"] if node["kind"] == "cell"]
+    if len(cells) != 1:
+        raise ViewError(f"{path}: {len(cells)} cells, not one")
+    pins = {}
+
+    def collect(node):
+        for child in node["groups"]:
+            if child["kind"] == "bus":
+                collect(child)
+            elif child["kind"] == "pin":
+                arcs = []
+                for timing in child["groups"]:
+                    if timing["kind"] != "timing":
+                        continue
+                    tables = {table["kind"]: Table(table, templates) for table in timing["groups"]}
+                    arcs.append({
+                        "type": attribute(timing, "timing_type", "combinational"),
+                        "related": attribute(timing, "related_pin"),
+                        "early": attribute(timing, "sdf_cond") is not None,
+                        "tables": tables,
+                    })
+                pins[child["name"]] = {"capacitance": float(attribute(child, "capacitance", "0")), "arcs": arcs}
+
+    collect(cells[0])
+    return attribute(library, "time_unit"), pins
+
+
+def arcs_of(pin, kind, related=None):
+    return [arc for arc in pin["arcs"] if arc["type"] == kind and (related is None or arc["related"] == related)]
+
+
+def read_figures(path):
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            rows.append(fields)
+    if not rows:
+        raise ViewError(f"{path}: no figures")
+    return rows
+
+
+def number(text):
+    return None if text == "-" else float(text)
+
+
+def group_of(port, patterns):
+    for pattern in patterns:
+        if fnmatch.fnmatchcase(port, pattern):
+            return pattern.rstrip("*_[")
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+class Result:
+    def __init__(self, corner):
+        self.corner = corner
+        self.figures = []
+
+    def add(self, group, port, figure, point, view, extracted, kind):
+        tolerance = max(FLOOR_PS, SHARE * abs(extracted)) if extracted is not None else FLOOR_PS
+        if view is None or extracted is None:
+            difference = None
+        else:
+            difference = view - extracted
+        self.figures.append({
+            "group": group, "port": port, "figure": figure, "point": point, "view": view,
+            "extracted": extracted, "difference": difference, "tolerance": tolerance, "kind": kind,
+        })
+
+    @staticmethod
+    def excess(figure):
+        if figure["difference"] is None:
+            return float("inf")
+        return abs(figure["difference"]) - figure["tolerance"]
+
+
+def compare(view_path, figures_path, corner, clock, patterns, early_derate, late_derate):
+    time_unit, pins = read_view(view_path)
+    if time_unit not in ("1ps", "1.0ps"):
+        raise ViewError(f"{view_path}: time unit {time_unit}, the figures are in ps")
+    result = Result(corner)
+    seen = set()
+    for row in read_figures(figures_path):
+        kind, port = row[0], row[1]
+        seen.add(port)
+        pin = pins.get(port)
+        if pin is None:
+            raise ViewError(f"{view_path}: no pin {port}")
+        group = group_of(port, patterns)
+        if kind == "clock":
+            slew = float(row[2])
+            register_min, register_mean = float(row[4]), float(row[5])
+            point = f"clock slew {slew:g} ps"
+            # Take the mean of the rise and fall tables, as the abstract moves
+            # them and the top's tree reads them
+            for side, extracted, label in (("max", register_mean, "register mean"), ("min", register_min, "register min")):
+                arcs = arcs_of(pin, f"{side}_clock_tree_path")
+                view = None
+                if arcs and {"cell_rise", "cell_fall"} <= arcs[0]["tables"].keys():
+                    tables = arcs[0]["tables"]
+                    view = (tables["cell_rise"].at(input_net_transition=slew) + tables["cell_fall"].at(input_net_transition=slew)) / 2
+                result.add(group, port, f"clock tree path {side} against the {label}", point, view, extracted, "clock")
+        elif kind == "output":
+            slew, load = float(row[2]), float(row[3])
+            total = load + pin["capacitance"]
+            point = f"clock slew {slew:g} ps, load {load:g} fF"
+            # Take the early times from the groups with an sdf_cond, where the
+            # writer of the views puts them, as its header says
+            arcs = arcs_of(pin, "rising_edge", clock)
+            early = [arc for arc in arcs if arc["early"]] or arcs
+            late = [arc for arc in arcs if not arc["early"]] or arcs
+            # Derate the view's arcs as the top's constraints do
+            extracted = dict(zip(("rise early", "rise late", "fall early", "fall late"), (number(value) for value in row[4:8])))
+            for name, figure in extracted.items():
+                edge, side = name.split()
+                chosen = early if side == "early" else late
+                derate = early_derate if side == "early" else late_derate
+                table = f"cell_{edge}"
+                view = chosen[0]["tables"][table].at(input_net_transition=slew, total_output_net_capacitance=total) * derate \
+                    if chosen and table in chosen[0]["tables"] else None
+                if view is None and figure is None:
+                    continue
+                result.add(group, port, f"clock-to-output {side} {edge}", point, view, figure, "output")
+        elif kind == "input":
+            slew, data_slew = float(row[2]), float(row[3])
+            point = f"clock slew {slew:g} ps, data slew {data_slew:g} ps"
+            extracted = dict(zip(("setup rise", "setup fall", "hold rise", "hold fall"), (number(value) for value in row[4:8])))
+            for name, figure in extracted.items():
+                check, edge = name.split()
+                arcs = arcs_of(pin, f"{check}_rising", clock)
+                table = f"{edge}_constraint"
+                view = arcs[0]["tables"][table].at(related_pin_transition=slew, constrained_pin_transition=data_slew) \
+                    if arcs and table in arcs[0]["tables"] else None
+                if view is None and figure is None:
+                    continue
+                result.add(group, port, f"{check} {edge}", point, view, figure, "input")
+        else:
+            raise ViewError(f"{figures_path}: unknown row kind {kind}")
+
+    # Every timed pin of the view must have figures
+    for name, pin in pins.items():
+        if name not in seen and any(arc["type"] not in ("min_pulse_width", "minimum_period") for arc in pin["arcs"]):
+            result.add(group_of(name, patterns), name, "arcs in the view", "no figures", None, None, "missing")
+    return result
+
+
+def show(value):
+    return "none" if value is None else f"{value:.1f}"
+
+
+def report(result):
+    groups = {}
+    for figure in result.figures:
+        groups.setdefault(figure["group"], []).append(figure)
+    print(f"{'group':10s} {'corner':6s} {'result':6s} {'worst ps':>9s} {'tolerance':>9s}  {'port':16s} {'figure':46s} at")
+    for group, figures in groups.items():
+        worst = max(figures, key=Result.excess)
+        difference = "none" if worst["difference"] is None else f"{worst['difference']:+.1f}"
+        verdict = "FAIL" if Result.excess(worst) > 0 else "PASS"
+        print(f"{group:10s} {result.corner:6s} {verdict:6s} {difference:>9s} {worst['tolerance']:9.1f}  {worst['port']:16s} "
+              f"{worst['figure']:46s} {worst['point']}")
+    failures = {}
+    for figure in result.figures:
+        if Result.excess(figure) > 0:
+            key = (figure["port"], figure["kind"] == "clock" and figure["figure"])
+            if key not in failures or Result.excess(figure) > Result.excess(failures[key]):
+                failures[key] = figure
+    for figure in failures.values():
+        difference = "no match" if figure["difference"] is None else f"difference {figure['difference']:+.1f} ps"
+        print(f"FAIL {result.corner} {figure['port']} {figure['figure']} at {figure['point']}: view {show(figure['view'])} ps, "
+              f"extracted {show(figure['extracted'])} ps, {difference}, tolerance {figure['tolerance']:.1f} ps")
+    return len(failures)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("view", help="Liberty view of the partition")
+    parser.add_argument("figures", help="figures of the extracted partition from scripts/check_views.tcl")
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--groups", default=GROUP_PATTERNS, help="port patterns, one group each")
+    parser.add_argument("--early-derate", type=float, default=0.95, help="the top's early derate on the view's arcs")
+    parser.add_argument("--late-derate", type=float, default=1.05, help="the top's late derate on the view's arcs")
+    arguments = parser.parse_args()
+
+    print(f"views: {arguments.view} against {arguments.figures}")
+    try:
+        result = compare(arguments.view, arguments.figures, arguments.corner, arguments.clock,
+                         arguments.groups.split(), arguments.early_derate, arguments.late_derate)
+    except (OSError, ViewError, ValueError, IndexError) as error:
+        print(f"FAIL {arguments.corner} cannot compare: {error}")
+        return 1
+    print(f"views: {len(result.figures)} figures at {arguments.corner}")
+    failed = report(result)
+    if failed:
+        print(f"views: {arguments.corner} FAIL, {failed} ports or clock figures over tolerance")
+        return 1
+    print(f"views: {arguments.corner} PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
