@@ -39,9 +39,10 @@ write_timing_model -library_name lu_bank_$corner $abstract_dir/lu_bank_$corner.l
 # The timing model writes the latest register's late latency as the clock
 # tree path, and the top's tree builder balances each partition pin by that
 # value, which puts the partition's registers ahead of the top's in the
-# flat timing. The tables are shifted so that at zero input slew
+# flat timing. The max tables are shifted so that at zero input slew
 # they give the extracted mean register latency, midway between early and
-# late; their slope is kept.
+# late; their slope is kept. The min tables already give the earliest
+# register and stay as written.
 set latencies [lindex [::clock_arrival::sinks core_clk] 1]
 set register_mean [::clock_arrival::mean $latencies]
 set sorted [lsort -real [dict values $latencies]]
@@ -75,7 +76,7 @@ foreach line $lines {
   if {[regexp {timing_type : (min|max)_clock_tree_path} $line -> tree_path]} {
   } elseif {[regexp {^\s*(timing|pin|bus)\s*\(} $line]} {
     set tree_path ""
-  } elseif {$tree_path ne "" && [regexp {^(\s*values\(")([^"]*)("\).*)$} $line -> head numbers tail]} {
+  } elseif {$tree_path eq "max" && [regexp {^(\s*values\(")([^"]*)("\).*)$} $line -> head numbers tail]} {
     set numbers [join [lmap value [split $numbers ,] {format %.2f [expr {$value + $shift}]}] ,]
     set line "$head$numbers$tail"
   }
