@@ -173,7 +173,8 @@ flat_sdc_shift := constraints/aksu_luf.shift_flow.sdc
 
 flat-timing-aksu_luf: scripts/flat_timing.tcl
 	@mkdir -p $(AKSU_LUF_FLAT) $(AKSU_LUF)/logs
-	@for mode in func shift; do \
+	@failed=""; \
+	for mode in func shift; do \
 	  for corner in SS FF; do \
 	    echo "make: flat timing of aksu_luf over lu_bank, $$mode mode at $$corner"; \
 	    sdc=$(flat_sdc_func); \
@@ -181,10 +182,13 @@ flat-timing-aksu_luf: scripts/flat_timing.tcl
 	    $(AKSU_LUF_FLAT_ENV) FLAT_MODE=$$mode FLOW_CORNERS=$$corner SDC_FILE=$$sdc \
 	      TOP_NETLIST=$(AKSU_LUF_SIGNOFF_OUT)/layout/final.v TOP_SPEF=$(AKSU_LUF_SIGNOFF_OUT)/parasitics/$$corner.spef \
 	      BANK_NETLIST=$(LU_BANK_SIGNOFF_OUT)/layout/final.v BANK_SPEF=$(LU_BANK_SIGNOFF_OUT)/parasitics/$$corner.spef \
-	      $(call layout,scripts/flat_timing.tcl) 2>&1 | tee $(AKSU_LUF)/logs/flat_timing_$${mode}_$$corner.log; \
+	      $(call layout,scripts/flat_timing.tcl) 2>&1 | tee $(AKSU_LUF)/logs/flat_timing_$${mode}_$$corner.log \
+	      || failed="$$failed $${mode}_$$corner"; \
 	  done; \
-	done
-	@grep -h '^flat:' $(AKSU_LUF_FLAT)/hops_*.rpt
+	done; \
+	grep -h '^flat:' $(AKSU_LUF_FLAT)/hops_*.rpt; \
+	if [ -n "$$failed" ]; then echo "flat: FAIL in$$failed"; exit 1; fi; \
+	echo "flat: PASS"
 
 # Flat timing on the placed databases of both levels with wire estimates,
 # functional mode at SS. FLAT_STAGE names the stage of both levels.

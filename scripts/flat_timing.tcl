@@ -29,7 +29,56 @@ foreach bank $banks {
   }
 }
 
-# Count port budgets from the mean arrival of the propagated clocks
+# Count port budgets from the mean arrival at the top's own registers
+# The top's sign-off sees the partitions through their views, so its port
+# budgets count from the mean clock arrival of the top's registers alone.
+# The flat run counts from the same mean, so that it times the same budgets,
+# and reports how far the partitions' registers lie from it.
+proc top_mean_arrival {clock} {
+  set found [::clock_arrival::sinks $clock]
+  if {![dict size $found]} {
+    error "flat: $clock reaches no register"
+  }
+  set pins [lindex $found 1]
+  set top {}
+  set banks {}
+  dict for {pin latency} $pins {
+    if {[string match u_bank* [get_full_name $pin]]} {
+      lappend banks $latency
+    } else {
+      dict set top $pin $latency
+    }
+  }
+  set mean [::clock_arrival::mean $top]
+  set nearest ""
+  dict for {pin latency} $top {
+    if {$nearest eq "" || abs($latency - $mean) < $nearest_gap} {
+      set nearest $pin
+      set nearest_gap [expr {abs($latency - $mean)}]
+    }
+  }
+  set all_mean [::clock_arrival::mean $pins]
+  set line [format "flat: %s mean arrival %.1f ps at %d top registers, %.1f ps over all %d registers" \
+    $clock $mean [dict size $top] $all_mean [dict size $pins]]
+  if {[llength $banks]} {
+    append line [format ", partitions' registers %+.1f ps from the top's mean" \
+      [expr {[tcl::mathop::+ {*}$banks] / [llength $banks] - $mean}]]
+  }
+  puts $line
+  lappend ::flat_reference_lines $line
+  list -clock $clock -reference_pin $nearest
+}
+set channel [open $::env(SDC_FILE)]
+set constraints [string map {at_mean_arrival top_mean_arrival} [read $channel]]
+close $channel
+if {[string first top_mean_arrival $constraints] < 0} {
+  error "flat: $::env(SDC_FILE) counts no port budget from the mean clock arrival"
+}
+set ::env(SDC_FILE) $flat_dir/constraints_$label.sdc
+set channel [open $::env(SDC_FILE) w]
+puts -nonewline $channel $constraints
+close $channel
+set ::flat_reference_lines {}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -110,6 +159,9 @@ if {$mode eq "shift"} {
   dict set interfaces in {cmd_* xin_* piv_* scan_in*}
 }
 set report [open $flat_dir/hops_$label.rpt w]
+foreach line $::flat_reference_lines {
+  puts $report $line
+}
 set line [format "%-8s %-4s %-10s %10s %10s  %s" bank way interface "setup ps" "hold ps" "worst hold path"]
 puts $report $line
 puts $line
@@ -168,7 +220,11 @@ report_checks -path_delay min -through [get_pins u_bank*/*] -group_path_count 10
   -digits 1 > $flat_dir/hop_hold_paths_$label.rpt
 report_checks -path_delay min_max -group_path_count 5 -endpoint_path_count 1 -digits 1 > $flat_dir/worst_paths_$label.rpt
 
-# A hop that cannot be timed is a failure
+# A hop that cannot be timed is a failure, and so is a miss
 if {[llength $missing]} {
   error "flat: no timed path through [join $missing {, }]"
 }
+if {$whole_hold < 0 || ($corner eq "SS" && $whole_setup < 0)} {
+  error "flat: $label misses, setup [format %.1f $whole_setup] ps and hold [format %.1f $whole_hold] ps"
+}
+puts "flat: $label PASS"
