@@ -148,9 +148,9 @@ $(AKSU_LUF)/8_final.gds: $(AKSU_LUF)/8_final.def $(LU_BANK_GDS) flow/aksu_luf_gd
 # Routed layout picture
 picture-aksu_luf: doc/images/aksu_luf_routed.png
 
-doc/images/aksu_luf_routed.png: $(AKSU_LUF)/8_final.def scripts/layout_picture.tcl
+doc/images/aksu_luf_routed.png: $(AKSU_LUF)/7_detail_route.def scripts/layout_picture.tcl
 	@echo "make: picture of the routed aksu_luf"
-	PICTURE_DEF=$(AKSU_LUF)/8_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 PICTURE_LEFS='$(AKSU_LUF_MACRO_LEFS)' \
+	PICTURE_DEF=$(AKSU_LUF)/7_detail_route.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 PICTURE_LEFS='$(AKSU_LUF_MACRO_LEFS)' PICTURE_CELLS=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl 2>&1 | tee $(AKSU_LUF)/logs/picture.log
 
 # Whole sign-off of the routed top

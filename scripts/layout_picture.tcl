@@ -1,4 +1,4 @@
-# Placed layout picture
+# Layout picture
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set def_file $::env(PICTURE_DEF)
@@ -14,8 +14,10 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $def_file
 
-# Draw the placement without the supply grid
-save_image -resolution $::env(PICTURE_RESOLUTION) \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  $image_file
+# Draw the layout without the supply grid, and without the signal and
+# clock wires where PICTURE_CELLS asks for the cells to be seen
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {[info exists ::env(PICTURE_CELLS)] && $::env(PICTURE_CELLS)} {
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $image_file
