@@ -299,12 +299,27 @@ bench-aksu_luf:
 # command, partition first, then the project's own scripts on the final
 # netlists and parasitics
 .PHONY: signoff
+SIGNOFF_STEPS := signoff-lu_bank signoff-aksu_luf flat-timing-aksu_luf scan-sim-final xprop-sim probe check-resets \
+  ir-budget check-views
 signoff:
-	$(MAKE) signoff-lu_bank
-	$(MAKE) signoff-aksu_luf
-	$(MAKE) flat-timing-aksu_luf
+	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff_summary.txt; \
+	passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: running $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "signoff: $$step FAILED"; \
+	  fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "signoff: failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/signoff_summary.txt; \
+	test $$failed -eq 0
+
+# Scan shift on the netlists of the sign-off runs
+.PHONY: scan-sim-final
+scan-sim-final:
 	$(MAKE) scan-sim SCAN_TOP_NETLIST=$(BUILD)/signoff/aksu_luf/layout/final.v SCAN_BANK_NETLIST=$(BUILD)/signoff/lu_bank/layout/final.v
-	$(MAKE) xprop-sim probe check-resets ir-budget
 
 # Continuous integration. Level fragments and later checks add their
 # targets to CI_TARGETS before this point.
