@@ -60,7 +60,8 @@
    "+test=axi",
    "+test=core_reset +case=piv_banks",
    "+test=axil_reset +case=special",
-   "+test=sparse +panels=4 +seed=11"
+   "+test=sparse +panels=4 +seed=11",
+   "+test=column_reset +case=workload"
   ]
  },
  "spec": "doc/spec.rst",
