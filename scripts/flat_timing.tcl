@@ -220,6 +220,41 @@ report_checks -path_delay min -through [get_pins u_bank*/*] -group_path_count 10
   -digits 1 > $flat_dir/hop_hold_paths_$label.rpt
 report_checks -path_delay min_max -group_path_count 5 -endpoint_path_count 1 -digits 1 > $flat_dir/worst_paths_$label.rpt
 
+# Write the worst paths of each class besides the hops: from the input
+# ports, to the output ports, into scan inputs, and register to register
+set classes [dict create \
+  inputs [list -from [all_inputs -no_clocks]] \
+  outputs [list -to [all_outputs]] \
+  scan [list -to [get_pins -hierarchical */SI]] \
+  registers [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]]
+set channel [open $flat_dir/classes_$label.rpt w]
+dict for {class selection} $classes {
+  file delete $flat_dir/class_${class}_$label.rpt
+  foreach side {max min} {
+    if {$side eq "max" && $corner ne "SS"} {
+      continue
+    }
+    set paths [find_timing_paths {*}$selection -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      set line [format "flat: %s %-9s %s no path" $label $class [expr {$side eq "max" ? "setup" : "hold"}]]
+    } else {
+      set path [lindex $paths 0]
+      foreach candidate $paths {
+        if {[get_property $candidate slack] < [get_property $path slack]} {
+          set path $candidate
+        }
+      }
+      set line [format "flat: %s %-9s %-5s %8.1f ps  %s -> %s" $label $class [expr {$side eq "max" ? "setup" : "hold"}] \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    puts $channel $line
+    puts $line
+    report_checks {*}$selection -path_delay $side -group_path_count 3 -endpoint_path_count 1 -digits 1 \
+      >> $flat_dir/class_${class}_$label.rpt
+  }
+}
+close $channel
+
 # A hop that cannot be timed is a failure, and so is a miss
 if {[llength $missing]} {
   error "flat: no timed path through [join $missing {, }]"
