@@ -72,6 +72,13 @@ $(eval $(call handoff_take,lu_bank.v,$(LU_BANK_SIGNOFF_OUT)/layout/final.v))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_take,aksu_luf_$(corner).spef,$(AKSU_LUF_SIGNOFF_OUT)/parasitics/$(corner).spef)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_take,lu_bank_$(corner).spef,$(LU_BANK_SIGNOFF_OUT)/parasitics/$(corner).spef)))
 
+# Flat timing reports of both levels: the hops, the worst path of each
+# class, and the worst paths of each class, in both modes at SS and FF
+HANDOFF_FLAT_LABELS := func_SS func_FF shift_SS shift_FF
+$(foreach label,$(HANDOFF_FLAT_LABELS),\
+  $(foreach report,hops classes hop_setup_paths hop_hold_paths class_inputs class_outputs class_scan class_registers,\
+    $(eval $(call handoff_take,reports/flat_$(report)_$(label).rpt,$(AKSU_LUF)/flat/$(report)_$(label).rpt))))
+
 # Constraints of each level and mode, written from the final database
 # They are read as in the flow's stages after the clock tree, at SS and FF,
 # so that every port budget names the reference pin that at_mean_arrival

@@ -50,9 +50,10 @@ def write(folder, entries):
         rows.append((name, str(size), sha256(path), source))
 
     listed = {name for name, _ in expected} | {MANIFEST}
-    for path in sorted(folder.iterdir()):
-        if path.name not in listed:
-            print(f"handoff_manifest: note, {path.name} is in the folder but not in the manifest")
+    for path in sorted(folder.rglob("*")):
+        name = path.relative_to(folder).as_posix()
+        if path.is_file() and name not in listed:
+            print(f"handoff_manifest: note, {name} is in the folder but not in the manifest")
 
     lines = ["\t".join(COLUMNS)] + ["\t".join(row) for row in rows]
     (folder / MANIFEST).write_text("\n".join(lines) + "\n")
