@@ -11,7 +11,7 @@ aksu_luf,exceptions,16
 aksu_luf,hold_slack_ns,0.012036
 aksu_luf,max_delays_ns,13.333
 aksu_luf,period_ns,1.111
-aksu_luf,power_mw,25.1665
+aksu_luf,power_mw,263.76
 aksu_luf,setup_slack_ns,0.173447
 aksu_luf,synth_cells,14052
 aksu_luf,timed_endpoints,25710
