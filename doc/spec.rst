@@ -601,8 +601,13 @@ south-east corner. Every orientation therefore puts the ports at the inner
 corner, facing the crossbar, and the SRAMs at the outer corner.
 
 The center column is 50 um wide. The crossbar, the pivot select and the
-reciprocal lie within 52 um of mid height, and the sequencer and the
-register file east of them. The stream buffers stand upright at the two ends
+reciprocal are placed around mid height without a fence, because a fence
+that held them in the west half of the column, with the sequencer and the
+register file east of them, made every hop to the east partitions cross its
+packed edge. In the closing layout the pivot select lies within 22 um of
+mid height, and the crossbar and the reciprocal within 58 and 61 um, where
+52 um was first planned (13 of 967 crossbar cells and 47 of 186 reciprocal
+cells lie beyond it). The stream buffers stand upright at the two ends
 of the column (MY, pins east), 52 to 136 um from the center. The partition
 ports lie within 46 um of mid height (6 um of half channel and 40 um of port
 zone), so the buffers clear them by 6 um. The operand stages sit beside the
