@@ -11,32 +11,36 @@ The block runs at 900 MHz on the ASAP7 PDK. Its ports and registers are
 defined in Aksu-LUF interface, and its floorplan, budgets and power grid in
 Aksu-LUF specification.
 
-Deliverables
-------------
+Placement and pins
+------------------
 
-The repository's Makefile builds every view from its own checkout.
+The block is 310.176 um wide and 272.160 um high, and you place it in R0 or
+MX, so that the panel streams keep facing the matrix engine on the west
+edge. The four partitions fill the quadrants and face the centre column,
+which holds the top's logic and the two stream buffers.
 
-====================  =================  ======================================
-View                  Level              Use
-====================  =================  ======================================
-GDS                   aksu_luf, with     tile assembly
-                      the partitions
-                      merged
-LEF abstract          lu_bank            the partition as a block in the top's
-                                         placement, routing and checks
-Liberty timing views  lu_bank            top timing at the slow and fast
-                                         corners
-port budgets          lu_bank            861 ps input and output delay on
-                                         every signal port against
-                                         ``core_clk``
-netlists              both               routed, with the scan chains stitched
-SPEF                  both               flat timing across the hierarchy
-SDC, func and shift   both               timing in each mode
-====================  =================  ======================================
+========  ===========  ===========================  ==============
+Instance  Orientation  Lower left corner (um)       Quadrant
+========  ===========  ===========================  ==============
+u_bank0   R0           0.000, 141.984               north-west
+u_bank1   MY           180.090, 141.984             north-east
+u_bank2   MX           0.000, 0.012                 south-west
+u_bank3   R180         180.090, 0.012               south-east
+========  ===========  ===========================  ==============
 
-For flat timing you read the top netlist and the partition netlist, link
-``aksu_luf``, and read the top's SPEF and the partition's SPEF once for each
-instance (``read_spef -path u_bank0`` to ``u_bank3`` in OpenSTA).
+=====  ========  =========  =====================  =================================
+Edge   Pins      Layers     Span (um)              Signals
+=====  ========  =========  =====================  =================================
+west   260       M4, M6     y 130.35 to 141.78     load and unload streams
+east   137       M4, M6     y 130.35 to 141.71     AXI4-Lite, clocks, resets, scan
+north  528       M5, M7     x 131.09 to 179.02     ``opnd_in[527:0]``
+south  528       M5, M7     x 131.09 to 179.02     ``opnd_out[527:0]``
+=====  ========  =========  =====================  =================================
+
+The west and east pins sit on the 12 um channel between the partitions,
+which carries no cells and no supply straps on M4 and M6. The operand pins
+stand over the centre column, where the bus runs through the block on M5
+and M7. Signals use M2 to M7, and M8 and M9 carry only the supply mesh.
 
 Clocks and resets
 -----------------
@@ -63,7 +67,9 @@ The AXI4-Lite ports are timed against ``axil_clk`` as it arrives at the pins.
 Each reset is synchronized inside the block, for assertion and release
 alike, one to three cycles after the pin changes. A pulse shorter than one
 cycle of its clock can be missed, so hold each reset low for at least three
-cycles of its own clock. You may reset one domain alone. Aksu-LUF interface,
+cycles of its own clock. You may reset one domain alone, and the two
+resets need no order between them, since either pin may be asserted and
+released at any time. Aksu-LUF interface,
 section Resets, gives what each reset does.
 
 Port timing
@@ -91,7 +97,69 @@ scan controls      axil_rst_n, scan_en,
 
 Every input is taken as driven by a BUFx4_ASAP7_75t_R, and every output as
 loaded by 4 fF. The operand bus passes through exactly two registers without
-reset, so its traffic is unaffected by either reset of the block.
+reset, so its traffic is unaffected by either reset of the block. Stage 1
+stands in a band along the north edge, beside the ``opnd_in`` pins, and is
+clocked about 35 ps (SS) ahead of the block's other registers, so that its
+zero hold budget needs few hold cells. Stage 2 stands in a band along the
+south edge, beside the ``opnd_out`` pins.
+
+Partition port budgets
+----------------------
+
+One set of budgets serves all four placements of ``lu_bank``. Every budget
+counts from the mean clock arrival at the partition's registers, and every
+input is taken as driven by a BUFx4_ASAP7_75t_R and every output as loaded
+by 4 fF, in both modes.
+
+===================================  =====  ==============  ==============
+Ports                                Mode   Input delay     Output delay
+                                            max / min (ps)  max / min (ps)
+===================================  =====  ==============  ==============
+rst_n, cmd_*                         func   861 / 0         --
+xin_*, piv_*                         func   861 / 0         --
+xout_*, cand_*, sts_*                func   --              861 / 0
+scan_in[3:0], scan_out[3:0]          func   861 / 0         861 / 0
+rst_n, cmd_*, xin_*, piv_*           shift  861 / 0         --
+xout_*, cand_*, sts_*                shift  --              861 / 0
+scan_en, scan_in[3:0], scan_out[3:0] shift  4,000 / 0       4,000 / 0
+===================================  =====  ==============  ==============
+
+The flat timing of both levels on their extracted parasitics shows what
+each placement leaves. The table gives the worst setup slack at SS and the
+worst hold slack at SS or FF of the hops through each port group, in ps.
+
+=========  ===============  ===============  ===============  ===============
+Ports      u_bank0          u_bank1          u_bank2          u_bank3
+=========  ===============  ===============  ===============  ===============
+cmd_*      +428 / +53       +494 / +61       +513 / +57       +530 / +46
+rst_n      +237 / +130      +354 / +116      +474 / +88       +508 / +92
+xin_*      +371 / +54       +332 / +57       +421 / +52       +387 / +44
+piv_*      +356 / +47       +361 / +54       +363 / +50       +372 / +58
+xout_*     +510 / +38       +495 / +35       +469 / +27       +496 / +27
+cand_*     +230 / +24       +312 / +43       +296 / +45       +394 / +40
+sts_*      +576 / +96       +399 / +103      +555 / +94       +681 / +76
+scan_in    +556 / +33       +596 / +37       +520 / +49       +616 / +35
+scan_out   +178 / +51       +191 / +45       +194 / +56       +150 / +61
+=========  ===============  ===============  ===============  ===============
+
+In shift mode the same paths have 9.1 ns or more of setup slack, and the
+scan links 4.5 ns or more, with the hold slack of functional mode.
+
+Latencies
+---------
+
+The latency probe measures every bank and every column in simulation:
+
+==========================  =============================================
+Figure                      Measured
+==========================  =============================================
+bank access, bank 0 to 3    6, 6, 6 and 6 cycles, 2,048 reads each
+pivot loop, columns 0 to 15 19 cycles at every column, in each of the
+                            cases piv_banks, piv_same and piv_diag
+==========================  =============================================
+
+The limits are 7 cycles for a bank access, equal in all banks, and 20 for
+the pivot loop. The probe ran on 6027677 with ``make probe``.
 
 Using the block
 ---------------
@@ -132,27 +200,45 @@ chain c passes chain c mod 4 of partition c div 4 and then a segment of the
 top. Lockup latches sit at each change of level and clock, so you need none
 at the block's pins. The chains are stitched after placement, so their order and
 lengths come from the delivered netlist, and an RTL simulation shows
-``scan_out`` tied low. ``scan_en`` is also the test enable of every clock
+``scan_out`` tied low. In the closing layout the 16 chains hold 1,339 to
+1,412 bits each. Chain 9 is the longest, since it also carries the
+``axil_clk`` registers behind a second lockup latch. ``scan_en`` is also the test enable of every clock
 gate and has a buffer tree of its own inside the block.
 
 Power
 -----
 
-The block carries its own M8 and M9 mesh over the whole die. You feed it at
-the tile's bumps, one VDD and one VSS bump every 40 um in each direction.
-The block's static drop from those bumps is within 3% on each rail, 2.5% at
-the top and 0.5% in the partitions. That figure rests on the estimated SRAM
-power of 3.5 mW for each 256x64 macro and 5 mW for each 256x128 macro, and
-is an estimate.
+The block carries its own M8 and M9 mesh over the whole die, and you feed
+it at the tile's bumps, one VDD and one VSS bump every 40 um in each
+direction. Both rails share each bump row. The rows stand 40 um apart and
+16.08 um inside the north and south edges, with VSS 20 um west of VDD, and
+VSS takes the outer columns, 15.088 um inside the east and west edges. The
+block was analysed with each bump as feed points along the two M9 straps
+under its 16 um pad, so the bump pads of the tile must land on those
+straps. The partitions take their supply from the top's M7 straps through
+their M6 pins.
+
+=========  ======  ========  ========  ===============================================
+Level      Share   VDD drop  VSS drop  Worst point
+=========  ======  ========  ========  ===============================================
+lu_bank    0.5%    0.162%    0.162%    the SRAMs
+aksu_luf   2.5%    1.571%    1.797%    VDD over u_bank3, VSS at the column's north end
+sum        3%      1.733%    1.959%
+=========  ======  ========  ========  ===============================================
+
+The drops are static, from the sign-off runs of each level, with each
+partition counted at its own run's power. ``make ir-budget`` adds them on
+each rail. They rest on the estimated SRAM power of 3.5 mW for each 256x64
+macro and 5 mW for each 256x128 macro, and are estimates.
 
 Hand-off figures
 ----------------
 
 The SRAMs are abstract models (fakeram), so every figure that depends on
 their size, timing or power is an estimate. The latencies and cycle counts
-were measured in simulation, by the testbench's workload run and the latency
-probe. The SLVT share is taken from the placed databases, and the IR drop
-has not been run yet.
+were measured in simulation, by the testbench's workload run and the
+latency probe, and the rest come from the clean sign-off run of both levels
+(record 015 in ``runs/``).
 
 ===============================  ==========  ==========  ==========  ========
 Figure                           Budget      Measured    Limit       Estimate
@@ -163,8 +249,125 @@ load_cycles                      4,096       4,096       4,096       yes
 factor_cycles                    14,776      14,678      21,000      yes
 unload_cycles                    4,096       4,096       4,096       yes
 operand_latency_cycles           2           2           2           no
-static IR drop, each rail        2.5 + 0.5%  not run     3%          yes
+static IR drop, VDD              2.5 + 0.5%  1.733%     3%          yes
+static IR drop, VSS              2.5 + 0.5%  1.959%     3%          yes
 SLVT share, each level           25%         0%          25%         no
 ===============================  ==========  ==========  ==========  ========
 
-The run records hold the results of each flow stage and of sign-off.
+Hand-off views
+--------------
+
+The tile is handed over as one folder, ``build/handoff/``, that holds the
+assembled GDS, the abstracts and timing views of both levels, the netlists
+and parasitics that sign-off judged, and the constraints of both modes. You
+build it with ``make handoff`` once ``make signoff`` has passed. The target
+takes the final databases (``8_final``) and the sign-off runs' outputs as
+they are and never reruns a stage of either level. If a file that it copies
+is missing, make stops and names it.
+
+The target makes the tile's abstract and the constraint files itself, and
+copies everything else. The tile's abstract is written by
+``flow/aksu_luf_abstract.tcl``, one corner a session, with the partition
+instances timed by the partition's view of the same corner. Its logs go to
+``build/aksu_luf/logs/abstract_<corner>.log``, and those of the constraints
+to ``build/handoff_logs/``.
+
+Files
+~~~~~
+
+=======================  ==========================================  ==========================================
+File                     Made from                                   Use
+=======================  ==========================================  ==========================================
+``aksu_luf.gds``         ``build/aksu_luf/8_final.gds``              tape-out and tile assembly, with the
+                                                                     partition's layout in ``u_bank0`` to
+                                                                     ``u_bank3``
+``aksu_luf.lef``         top's ``8_final`` at SS                     the tile as a block in the next level's
+                                                                     floorplan, routing and checks
+``aksu_luf_SS.lib``,     top's ``8_final`` on its extracted wires,   timing of the tile as one cell
+``aksu_luf_FF.lib``      one session a corner
+``lu_bank.lef``          ``build/lu_bank/abstract/``                 the partition as a block where the
+                                                                     top's DEF or netlist is read
+``lu_bank_SS.lib``,      ``build/lu_bank/abstract/``                 timing of the top with the partition as
+``lu_bank_TT.lib``,                                                  a cell
+``lu_bank_FF.lib``
+``aksu_luf.v``,          ``build/signoff/<level>/layout/final.v``    gate simulation, equivalence and flat
+``lu_bank.v``                                                        timing
+``aksu_luf_<C>.spef``,   ``build/signoff/<level>/parasitics/``,      flat timing at corner ``<C>``
+``lu_bank_<C>.spef``     for ``<C>`` = SS, TT and FF
+``aksu_luf.func.sdc``,   ``constraints/<level>.func.sdc`` read on    functional timing of the netlists
+``lu_bank.func.sdc``     ``8_final``
+``aksu_luf.shift.sdc``,  ``constraints/<level>.shift_flow.sdc``      scan shift timing of the netlists
+``lu_bank.shift.sdc``    read on ``8_final``
+``MANIFEST.tsv``         ``scripts/handoff_manifest.py``             size, SHA-256 and source of every other
+                                                                     file
+=======================  ==========================================  ==========================================
+
+The netlists are the ones that the sign-off runs wrote, not the flow's
+``8_final.v``. They leave out the fillers and other cells without signal
+pins, and their instance and net names are those of the SPEF files. Because
+the PDK has one set of extraction rules, the three SPEF files of a level
+carry the same values.
+
+For flat timing you link ``aksu_luf`` from both netlists, read the top's
+SPEF, and read the partition's SPEF once for each instance
+(``read_spef -path u_bank0`` to ``u_bank3`` in OpenSTA). Count the port
+budgets from the mean clock arrival of the top's registers, as the top's
+sign-off does, since the partitions' registers are not part of the top's
+abstract.
+
+Tile views
+~~~~~~~~~~
+
+The tile's Liberty views are written from a copy of the functional
+constraints without ``set_driving_cell``, because the timing model would
+otherwise count the port driver into every arc. They therefore hold
+functional mode only, with ``scan_en`` and ``test_mode`` low. The LEF comes
+from the SS session. No TT view of the tile is made.
+
+To try the tile's views before the top is routed, you can name an earlier
+stage, for example ``make abstract-aksu_luf HANDOFF_STAGE=6_global_route``.
+Its wires are then estimated from the global route instead of extracted.
+
+The timing model writes the latest register's latency as the late clock
+tree path of each clock pin. The late tables of ``clk`` and of ``axil_clk``
+are moved so that at zero input slew they give the mean latency of that
+clock's registers in the tile, with their slope kept. The partitions'
+registers are left out of the mean, as they are for the port budgets. The
+early tables already give about the earliest register's latency and are not
+moved. Each session reports the latencies and the move in
+``build/aksu_luf/reports/abstract_latency_<corner>.rpt``.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files are written by ``write_sdc`` after the constraints are read
+on the final database at SS and FF with the clock tree built, as in the
+flow's stages after clock tree synthesis. Every port budget is therefore
+written against ``-reference_pin`` of the register that ``at_mean_arrival``
+chose, and the files need no helper script when you read them. The
+``-library`` that ``write_sdc`` gives each ``set_driving_cell`` names the SS
+library, so it is taken out, and the files read at every corner.
+
+The shift files come from the flow's shift constraints, which leave
+``scan_en`` free and time it as a scan input, so that hold is checked on the
+shift paths. The tester holds ``scan_en`` high for the whole shift, as
+``constraints/<level>.shift.sdc`` states, and sign-off times shift mode
+with that file.
+
+Checking the folder
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` ends with the manifest, which fails if any expected file is
+missing or empty. To check a copy of the folder later, for example after a
+transfer, run::
+
+  make handoff-check
+
+or run the script alone::
+
+  python3 scripts/handoff_manifest.py --check build/handoff
+
+Each file is reported as ``ok``, ``missing``, ``empty`` or ``changed``, and
+the check ends with ``PASS`` or ``FAIL``. ``MANIFEST.tsv`` has the columns
+``file``, ``bytes``, ``sha256`` and ``source``. A file in the folder that the
+manifest does not list is named in a note when the manifest is written.

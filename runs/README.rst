@@ -6,22 +6,29 @@ slow corner in ps, with ideal clocks before the clock tree. Every figure
 rests on the abstract SRAM models and is an estimate. The record of each run
 is the file of this folder whose name begins with its number.
 
-===  =======  ===================  =====  =====  =====  =========  ===  ======  =============  ======
-Run  Commit   Stage reached        WNS    TNS    Hold   Overflow   DRC  Cells   Area (um2)     Record
-===  =======  ===================  =====  =====  =====  =========  ===  ======  =============  ======
-001  1b8b0d9  partition synthesis  --     --     --     --         --   13,705  7,574 (cells)  001
-001  9584c5e  partition synthesis  --     --     --     --         --   19,917  8,419 (cells)  001
-002  e4fa51f  partition placement  +15.8  0      --     0 (trial)  --   15,204  15,178 (die)   002
-002  9584c5e  partition placement  +22.9  0      --     --         --   21,553  16,929 (die)   002
-003  e4fa51f  top placement        +2.3   0      --     --         --   19,608  76,552 (die)   003
-003  9584c5e  top placement        -9.9   -34.2  --     --         --   19,610  84,418 (die)   003
-003  9584c5e  flat, placed         -8.0   -11.2  -8.3   --         --   --      --             003
-004  9584c5e  RTL simulation       --     --     --     --         --   --      --             004
-005  c31f57a  mutants, two levels  --     --     --     --         --   --      --             005
-010  1568e9f  partition sign-off   +3.9   0      +9.4   0          0    25,812  16,929 (die)   010
-011  475fbac  top sign-off         +80.7  0      +10.3  803 (GR)   0    28,392  84,418 (die)   011
-011  475fbac  flat, routed         -1.4   -1.4   -22.6  --         --   --      --             011
-===  =======  ===================  =====  =====  =====  =========  ===  ======  =============  ======
+===  =======  ===================  ======  =====  =====  =========  ===  ======  =============  ======
+Run  Commit   Stage reached        WNS     TNS    Hold   Overflow   DRC  Cells   Area (um2)     Record
+===  =======  ===================  ======  =====  =====  =========  ===  ======  =============  ======
+001  1b8b0d9  partition synthesis  --      --     --     --         --   13,705  7,574 (cells)  001
+001  9584c5e  partition synthesis  --      --     --     --         --   19,917  8,419 (cells)  001
+002  e4fa51f  partition placement  +15.8   0      --     0 (trial)  --   15,204  15,178 (die)   002
+002  9584c5e  partition placement  +22.9   0      --     --         --   21,553  16,929 (die)   002
+003  e4fa51f  top placement        +2.3    0      --     --         --   19,608  76,552 (die)   003
+003  9584c5e  top placement        -9.9    -34.2  --     --         --   19,610  84,418 (die)   003
+003  9584c5e  flat, placed         -8.0    -11.2  -8.3   --         --   --      --             003
+004  9584c5e  RTL simulation       --      --     --     --         --   --      --             004
+005  c31f57a  mutants, two levels  --      --     --     --         --   --      --             005
+010  1568e9f  partition sign-off   +3.9    0      +9.4   0          0    25,812  16,929 (die)   010
+011  475fbac  top sign-off         +80.7   0      +10.3  803 (GR)   0    28,392  84,418 (die)   011
+011  475fbac  flat, routed         -1.4    -1.4   -22.6  --         --   --      --             011
+012  3af5689  mutants, two levels  --      --     --     --         --   --      --             012
+013  f347357  partition views      --      --     --     --         --   --      --             013
+014  278038a  top placement, GR    -13.5   -14.5  -0.5   4 (GR)     --   --      84,418 (die)   014
+014  35b44c8  top, routed          +25.9   0      +5.8   13 (GR)    0    26,273  84,418 (die)   014
+015  6027677  partition sign-off   +3.9    0      +9.4   0          0    25,812  16,929 (die)   015
+015  6027677  top sign-off         +173.4  0      +12.0  13 (GR)    0    26,273  84,418 (die)   015
+015  6027677  flat, routed         +31.9   0      +3.1   --         --   --      --             015
+===  =======  ===================  ======  =====  =====  =========  ===  ======  =============  ======
 
 RTL freeze
 ----------
