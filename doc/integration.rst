@@ -14,10 +14,11 @@ Aksu-LUF specification.
 Placement and pins
 ------------------
 
-The block is 310.176 um wide and 272.160 um high, and you place it in R0 or
-MX, so that the panel streams keep facing the matrix engine on the west
-edge. The four partitions fill the quadrants and face the centre column,
-which holds the top's logic and the two stream buffers.
+The block is 310.176 um wide and 272.160 um high. You place it in R0, the
+orientation in which it was timed and its drop analysed, with the panel
+streams facing the matrix engine on the west edge and the operand bus
+entering from the north. The four partitions fill the quadrants and face
+the centre column, which holds the top's logic and the two stream buffers.
 
 ========  ===========  ===========================  ==============
 Instance  Orientation  Lower left corner (um)       Quadrant
