@@ -140,6 +140,20 @@ reset structure check passed. The view check failed at SS and FF on late
 clock-to-output and on the setup of a few inputs (record 013), and stands
 in the pending list.
 
+Hand-off
+--------
+
+``make handoff THREADS=4`` then built the hand-off folder from the same
+clone: 52 files, 405 MB, with the tile's abstract written one corner a
+session::
+
+  abstract: SS clk clock tree path 287.6 ps, moved by -31.0 ps to the registers' mean of 256.6 ps
+  abstract: FF clk clock tree path 175.3 ps, moved by -19.5 ps to the registers' mean of 155.8 ps
+  handoff_manifest: wrote build/handoff/MANIFEST.tsv with 52 files
+
+``make handoff-check`` re-hashed every file and ended
+``handoff_manifest: PASS, 52 files``.
+
 Pictures
 --------
 
