@@ -18,10 +18,11 @@ centre column and the top's cells between them. The routed partition is
 ## Targets and results
 
 Every figure below comes from one `make signoff` in a clean checkout of
-commit 6027677 (record 015 in `runs/`), except the cycle counts and
-latencies, which the testbench and the latency probe measured in
-simulation on the same commit. Figures that rest on the abstract SRAM
-models are estimates.
+commit 6027677 (record 015 in `runs/`), where the testbench and the latency
+probe also measured the cycle counts and latencies in simulation. The two
+rows that name record 014 were measured on the layout of commit 35b44c8,
+whose databases have the same checksums as the clean run's. Figures that
+rest on the abstract SRAM models are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
