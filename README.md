@@ -66,7 +66,9 @@ Open, each with its figure in `signoff/pending` or in its record: the top's
 global route leaves 13 tracks of overflow, one track at a time on gcell
 edges that have free tracks (detailed routing is clean); the partition's
 views miss the extracted partition by up to 14 ps on late clock-to-output
-and 9 ps on setup (record 013); so `make signoff` ends with the view check as its one failed step.
+and 9 ps on setup (record 013), so `make signoff` ends with the view check
+as its one failed step. Mutant survivors that no sequence at the ports can
+reach are listed with their reasons in record 012.
 
 Both levels give SIGNOFF PASS in one clean `make signoff` on commit
 6027677, and the flat timing, the scan shift, the four-state reset
