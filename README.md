@@ -75,7 +75,10 @@ Both levels give SIGNOFF PASS in one clean `make signoff` on commit
 simulation, the latency probe, the reset structure check and the IR budget
 pass in that run. The project's own view check fails there, and the top's
 global route does not reach zero overflow; both are listed above and in
-`signoff/pending`. Release 1.0 is described in `doc/release.rst`.
+`signoff/pending`. The release runs of the sign-off command
+(`signoff run --release`) give SIGNOFF PASS at both levels on the clean
+run's databases. Release 1.0, its commit, its runs and what was and was not
+checked are described in `doc/release.rst`.
 
 ## Running
 
