@@ -38,8 +38,9 @@ north  528       M5, M7     x 131.09 to 179.02     ``opnd_in[527:0]``
 south  528       M5, M7     x 131.09 to 179.02     ``opnd_out[527:0]``
 =====  ========  =========  =====================  =================================
 
-The west and east pins sit on the 12 um channel between the partitions,
-which carries no cells and no supply straps on M4 and M6. The operand pins
+The pins and instances above are those of the closing layout (run 015,
+commit 6027677). The west and east pins sit on the 12 um channel between
+the partitions, which carries no cells and no supply straps on M4 and M6. The operand pins
 stand over the centre column, where the bus runs through the block on M5
 and M7. Signals use M2 to M7, and M8 and M9 carry only the supply mesh.
 
@@ -112,20 +113,21 @@ counts from the mean clock arrival at the partition's registers, and every
 input is taken as driven by a BUFx4_ASAP7_75t_R and every output as loaded
 by 4 fF, in both modes.
 
-===================================  =====  ==============  ==============
-Ports                                Mode   Input delay     Output delay
-                                            max / min (ps)  max / min (ps)
-===================================  =====  ==============  ==============
-rst_n, cmd_*                         func   861 / 0         --
-xin_*, piv_*                         func   861 / 0         --
-xout_*, cand_*, sts_*                func   --              861 / 0
-scan_in[3:0], scan_out[3:0]          func   861 / 0         861 / 0
-rst_n, cmd_*, xin_*, piv_*           shift  861 / 0         --
-xout_*, cand_*, sts_*                shift  --              861 / 0
-scan_en, scan_in[3:0], scan_out[3:0] shift  4,000 / 0       4,000 / 0
-===================================  =====  ==============  ==============
+====================================  =====  ==============  ==============
+Ports                                 Mode   Input delay     Output delay
+                                             max / min (ps)  max / min (ps)
+====================================  =====  ==============  ==============
+rst_n, cmd_*                          func   861 / 0         --
+xin_*, piv_*                          func   861 / 0         --
+xout_*, cand_*, sts_*                 func   --              861 / 0
+scan_in[3:0], scan_out[3:0]           func   861 / 0         861 / 0
+rst_n, cmd_*, xin_*, piv_*            shift  861 / 0         --
+xout_*, cand_*, sts_*                 shift  --              861 / 0
+scan_en, scan_in[3:0], scan_out[3:0]  shift  4,000 / 0       4,000 / 0
+====================================  =====  ==============  ==============
 
-The flat timing of both levels on their extracted parasitics shows what
+The flat timing of both levels on their extracted parasitics (run 015,
+commit 6027677) shows what
 each placement leaves. The table gives the worst setup slack at SS and the
 worst hold slack at SS or FF of the hops through each port group, in ps.
 
@@ -151,13 +153,13 @@ Latencies
 
 The latency probe measures every bank and every column in simulation:
 
-==========================  =============================================
-Figure                      Measured
-==========================  =============================================
-bank access, bank 0 to 3    6, 6, 6 and 6 cycles, 2,048 reads each
-pivot loop, columns 0 to 15 19 cycles at every column, in each of the
-                            cases piv_banks, piv_same and piv_diag
-==========================  =============================================
+============================  =============================================
+Figure                        Measured
+============================  =============================================
+bank access, bank 0 to 3      6, 6, 6 and 6 cycles, 2,048 reads each
+pivot loop, columns 0 to 15   19 cycles at every column, in each of the
+                              cases piv_banks, piv_same and piv_diag
+============================  =============================================
 
 The limits are 7 cycles for a bank access, equal in all banks, and 20 for
 the pivot loop. The probe ran on 6027677 with ``make probe``.
@@ -186,7 +188,8 @@ the core is in reset is refused with SLVERR and sets START_ERROR.
 
 With both streams kept ready, a load and an unload each move one beat a
 cycle. The first unload beat comes a little over 256 cycles after the start
-write, once the first stream buffer has filled. In simulation the three
+write, once the first stream buffer has filled. In simulation (run 004,
+commit 9584c5e, logic unchanged since) the three
 phases of the workload panel took 4,366, 14,678 and 4,372 cycles from start
 write to interrupt, 23,416 cycles or about 26 us in all (estimate), to which
 your register traffic between the phases adds.
@@ -227,7 +230,8 @@ aksu_luf   2.5%    1.571%    1.797%    VDD over u_bank3, VSS at the column's nor
 sum        3%      1.733%    1.959%
 =========  ======  ========  ========  ===============================================
 
-The drops are static, from the sign-off runs of each level, with each
+The drops are static, from the sign-off runs of each level (run 015,
+commit 6027677), with each
 partition counted at its own run's power. ``make ir-budget`` adds them on
 each rail. They rest on the estimated SRAM power of 3.5 mW for each 256x64
 macro and 5 mW for each 256x128 macro, and are estimates.
@@ -250,8 +254,8 @@ load_cycles                      4,096       4,096       4,096       yes
 factor_cycles                    14,776      14,678      21,000      yes
 unload_cycles                    4,096       4,096       4,096       yes
 operand_latency_cycles           2           2           2           no
-static IR drop, VDD              2.5 + 0.5%  1.733%     3%          yes
-static IR drop, VSS              2.5 + 0.5%  1.959%     3%          yes
+static IR drop, VDD              2.5 + 0.5%  1.733%      3%          yes
+static IR drop, VSS              2.5 + 0.5%  1.959%      3%          yes
 SLVT share, each level           25%         0%          25%         no
 ===============================  ==========  ==========  ==========  ========
 

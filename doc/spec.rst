@@ -712,25 +712,25 @@ lies more than 20 um from a row of its own bumps. VSS takes the outer
 columns, 15.088 um inside the east and west edges, and VDD the columns
 between them. That gives 49 VDD and 56 VSS bumps.
 
-============  ===============================  =======  ==========
-Layer         Straps of one rail               Width    Resistance
-============  ===============================  =======  ==========
-M9 (upright)  two every 40 um, 5 um either     2 um     0.18 ohm/um
+============  ===============================  ========  ===========
+Layer         Straps of one rail               Width     Resistance
+============  ===============================  ========  ===========
+M9 (upright)  two every 40 um, 5 um either     2 um      0.18 ohm/um
               side of each bump column
-M8 (across)   one every 10 um                  2 um     0.17 ohm/um
-M7 (upright)  one every 10.8 um                0.544 um 0.74 ohm/um
-============  ===============================  =======  ==========
+M8 (across)   one every 10 um                  2 um      0.17 ohm/um
+M7 (upright)  one every 10.8 um                0.544 um  0.74 ohm/um
+============  ===============================  ========  ===========
 
 The straps are sized from the current that one strap collects between two
 bump rows. A strap that serves a strip of width s, with resistance r per um,
 drops J s r L^2 / 2 at a distance L from the row that feeds it, where J is
 the current density. The SRAM corners of the partitions draw about
 5.7 uA/um2 (4 W/mm2 at 0.7 V, estimate) and the centre column, whose own
-cells take 25.6 mW over 13,600 um2, about 2.7 uA/um2 (estimate). At the
+cells take about 25 mW over 13,600 um2 (run 015), about 2.7 uA/um2 (estimate). At the
 SRAM corners an M9 strap (s = 20 um) drops 4.1 mV (0.6%) at L = 20 um. The
 earlier pattern left the north end of the centre column 46 um past the last
 VSS row and fed it from one side, where the same formula gives 21.7 mV, close
-to the 22.1 mV that sign-off measured there. With L at most 20 um the M9
+to the 22.1 mV that sign-off measured there (run 011). With L at most 20 um the M9
 straps stay at 2 um, the widest that the layer allows. M8 carries the
 current sideways to the nearest M9 strap of its rail, at most 15 um away
 (1.1 mV), and M7 only from one M8 strap to the next (0.6 mV at L = 5 um), so

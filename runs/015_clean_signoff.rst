@@ -154,6 +154,17 @@ session::
 ``make handoff-check`` re-hashed every file and ended
 ``handoff_manifest: PASS, 52 files``.
 
+Release runs
+------------
+
+``signoff run --release`` on the same databases, one level after the
+other, read::
+
+  SIGNOFF PASS lu_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS aksu_luf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The runs table gives the worst figures over both levels for them.
+
 Pictures
 --------
 

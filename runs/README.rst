@@ -28,6 +28,7 @@ Run  Commit   Stage reached        WNS     TNS    Hold   Overflow   DRC  Cells  
 015  6027677  partition sign-off   +3.9    0      +9.4   0          0    25,812  16,929 (die)   015
 015  6027677  top sign-off         +173.4  0      +12.0  13 (GR)    0    26,273  84,418 (die)   015
 015  6027677  flat, routed         +31.9   0      +3.1   --         --   --      --             015
+015  6027677  release runs         +3.9    0      +9.4   13 (GR)    0    --      --             015
 ===  =======  ===================  ======  =====  =====  =========  ===  ======  =============  ======
 
 RTL freeze
