@@ -34,6 +34,11 @@ LU_BANK_SDC := constraints/lu_bank.func.sdc
 LU_BANK_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 LU_BANK_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 LU_BANK_FLOW := flow/common_setup.tcl flow/common_checks.tcl flow/common_scan.tcl flow/common_reports.tcl $(wildcard tools/hooks/*.tcl) $(LU_BANK_SDC)
+# The top's constraints derate the arcs of the partition's view as those of
+# any cell, and the abstract writes the view's late arcs for it
+VIEW_EARLY_DERATE := 0.95
+VIEW_LATE_DERATE := 1.05
+LU_BANK_VIEW_FLOW := flow/lu_bank_abstract.tcl flow/view_tables.tcl flow/boundary_timing.tcl
 LU_BANK_ENV := LEVEL=lu_bank BUILD_DIR=$(LU_BANK) FLOW_THREADS=$(THREADS) FLOW_VTS='RVT LVT' \
   SDC_FILE=$(LU_BANK_SDC) MACRO_LEFS='$(LU_BANK_MACRO_LEFS)' MACRO_LIBS='$(LU_BANK_MACRO_LIBS)'
 
@@ -92,13 +97,13 @@ $(LU_BANK)/4_detail_place.def: $(LU_BANK)/4_detail_place.sum
 # Abstract of the placed partition for the top level
 abstract-lu_bank: $(LU_BANK)/abstract/lu_bank.lef
 
-$(LU_BANK)/abstract.sum: $(LU_BANK)/4_detail_place.def flow/lu_bank_abstract.tcl $(LU_BANK_FLOW) FORCE
+$(LU_BANK)/abstract.sum: $(LU_BANK)/4_detail_place.def $(LU_BANK_VIEW_FLOW) $(LU_BANK_FLOW) FORCE
 	$(fingerprint)
 
 $(LU_BANK)/abstract/lu_bank.lef $(LU_BANK)/abstract/lu_bank_SS.lib &: $(LU_BANK)/abstract.sum
 	@echo "make: abstract of lu_bank"
 	@rm -f $(LU_BANK)/abstract/lu_bank.lef $(LU_BANK)/abstract/lu_bank_SS.lib
-	$(LU_BANK_ENV) $(call layout,flow/lu_bank_abstract.tcl) 2>&1 | tee $(LU_BANK)/logs/abstract.log
+	$(LU_BANK_ENV) VIEW_LATE_DERATE=$(VIEW_LATE_DERATE) $(call layout,flow/lu_bank_abstract.tcl) 2>&1 | tee $(LU_BANK)/logs/abstract.log
 
 # Floorplan and scan targets of a placed stage (CHECK_STAGE)
 CHECK_STAGE ?= 3_global_place

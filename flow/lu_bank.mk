@@ -64,7 +64,7 @@ define lu_bank_view
 $(LU_BANK)/abstract/lu_bank_$(1).lib: $(LU_BANK)/abstract.sum
 	@echo "make: $(1) timing view of lu_bank"
 	@rm -f $$@
-	$(LU_BANK_ENV) FLOW_CORNERS=$(1) $(call layout,flow/lu_bank_abstract.tcl) 2>&1 | tee $(LU_BANK)/logs/abstract_$(1).log
+	$(LU_BANK_ENV) FLOW_CORNERS=$(1) VIEW_LATE_DERATE=$(VIEW_LATE_DERATE) $(call layout,flow/lu_bank_abstract.tcl) 2>&1 | tee $(LU_BANK)/logs/abstract_$(1).log
 endef
 $(foreach corner,TT FF,$(eval $(call lu_bank_view,$(corner))))
 

@@ -82,8 +82,14 @@ foreach line $lines {
   }
   lappend shifted $line
 }
+
+# Time the late clock-to-output and the setup at every index point, as the
+# layout session reads them, since the model writes them from the cells'
+# tables alone
+source flow/view_tables.tcl
+set characterized [::view_tables::characterize $shifted clk $::env(VIEW_LATE_DERATE) $abstract_dir/lu_bank_$corner.spef]
 set channel [open $abstract_dir/lu_bank_$corner.lib w]
-puts -nonewline $channel [join $shifted "\n"]
+puts -nonewline $channel [join $characterized "\n"]
 close $channel
 set channel [open $report_dir/abstract_latency_$corner.rpt w]
 puts $channel [format "corner %s registers %d extracted latency min %.1f mean %.1f max %.1f ps" \

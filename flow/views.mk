@@ -14,7 +14,7 @@ VIEW_DATA_SLEWS ?= 0 40
 VIEW_LOADS ?= 0 10 20
 
 # The top's constraints derate the view's arcs as they derate any cell
-VIEW_DERATES ?= --early-derate 0.95 --late-derate 1.05
+VIEW_DERATES ?= --early-derate $(VIEW_EARLY_DERATE) --late-derate $(VIEW_LATE_DERATE)
 
 VIEW_ENV := LEVEL=lu_bank FLOW_THREADS=$(THREADS) FLOW_VTS='RVT LVT' SDC_FILE=$(LU_BANK_SDC) \
   MACRO_LEFS='$(LU_BANK_MACRO_LEFS)' MACRO_LIBS='$(LU_BANK_MACRO_LIBS)' VIEW_DB=$(VIEW_DB) VIEW_CLOCK=clk \
@@ -23,7 +23,7 @@ VIEW_ENV := LEVEL=lu_bank FLOW_THREADS=$(THREADS) FLOW_VTS='RVT LVT' SDC_FILE=$(
 .PHONY: check-views check-views-selftest
 
 # Time the extracted partition at the views' boundary, one corner a session
-$(VIEWS_DIR)/figures_%.tsv: scripts/check_views.tcl $(VIEW_DB) $(VIEW_SPEF_DIR)/lu_bank_%.spef $(LU_BANK_FLOW)
+$(VIEWS_DIR)/figures_%.tsv: scripts/check_views.tcl flow/boundary_timing.tcl $(VIEW_DB) $(VIEW_SPEF_DIR)/lu_bank_%.spef $(LU_BANK_FLOW)
 	@echo "make: $* timing of the extracted lu_bank at its boundary"
 	@mkdir -p $(VIEWS_DIR)/$*
 	$(VIEW_ENV) BUILD_DIR=$(VIEWS_DIR)/$* FLOW_CORNERS=$* VIEW_SPEF=$(VIEW_SPEF_DIR)/lu_bank_$*.spef VIEW_FIGURES=$@ \

@@ -38,58 +38,23 @@ read_constraints
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
-# Find the clock of the clock port
-set clock ""
-foreach candidate [all_clocks] {
-  if {[lsearch -exact [lmap source [get_property $candidate sources] {get_name $source}] $clock_port] >= 0} {
-    set clock $candidate
-  }
-}
-if {$clock eq ""} {
-  error "views: no clock on $clock_port"
-}
-set period [get_property $clock period]
-
 # Clear the port budgets and margins
 # The views hold the partition's own timing from the pin, so every port is
 # timed from an edge at zero, the clock without uncertainty, and each
 # output with no load but the one set for the figure.
-unset_input_delay -clock $clock [all_inputs]
-unset_output_delay -clock $clock [all_outputs]
-set_clock_uncertainty 0 $clock
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[get_name $port] ne $clock_port} {
-    lappend data_inputs $port
-  }
-}
+source flow/boundary_timing.tcl
+set ::boundary::spef $::env(VIEW_SPEF)
+set clock [::boundary::port_clock $clock_port]
+set period [get_property $clock period]
+set data_inputs [::boundary::clear $clock $clock_port]
 set outputs [all_outputs]
-set_load 0 $outputs
-
-# Read the early and late arrival of each edge at a pin
-proc edge_arrivals {pin clock_name} {
-  with_output_to_variable text {report_arrival -digits 3 $pin}
-  if {![regexp "\\($clock_name \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise_late fall_early fall_late]} {
-    return {- - - -}
-  }
-  list $rise_early $rise_late $fall_early $fall_late
-}
-
-# Find the worst slack from one edge of an input, or nothing without a path
-proc input_slack {port edge side} {
-  set ends [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $ends]} {
-    return ""
-  }
-  get_property [lindex $ends 0] slack
-}
 
 # Write the figures of each clock slew
 set channel [open $figures_file w]
 puts $channel "# $level $corner $::env(VIEW_DB) $::env(VIEW_SPEF)"
 set clock_name [get_name $clock]
 foreach clock_slew $clock_slews {
-  set_input_transition $clock_slew [get_ports $clock_port]
+  ::boundary::clock_slew $clock_port $clock_slew
 
   # Read the register clock latencies, midway between early and late, as
   # the abstract's latency report reads them
@@ -103,34 +68,35 @@ foreach clock_slew $clock_slews {
   puts [format "views: %s clock slew %s ps, %d registers, latency min %.1f mean %.1f max %.1f ps" $corner $clock_slew \
     [dict size $latencies] [lindex $sorted 0] [::clock_arrival::mean $latencies] [lindex $sorted end]]
 
-  # Read the clock-to-output of every output at each load
+  # Read the clock-to-output of every output at each load, with every
+  # input timed from an edge at zero
+  ::boundary::inputs_at_edge $clock $data_inputs 1
   foreach load $loads {
     set_load $load $outputs
+    ::boundary::settle
     foreach port $outputs {
-      puts $channel [join [concat output [get_name $port] $clock_slew $load [edge_arrivals $port $clock_name]] "\t"]
+      puts $channel [join [concat output [get_name $port] $clock_slew $load [::boundary::edge_arrivals $port $clock_name]] "\t"]
     }
   }
   set_load 0 $outputs
+  ::boundary::inputs_at_edge $clock $data_inputs 0
   puts "views: $corner clock slew $clock_slew ps, [llength $outputs] outputs at loads $loads fF"
 
-  # Time setup and hold of every input at each slew
-  # Each input is timed alone, the others without arrival. An input that
-  # meets others at a gate takes up to 10 ps more or less setup when they
-  # arrive at their budgets, and the views agree with the timing alone.
+  # Time setup and hold of every input at each slew, all inputs from an
+  # edge at zero
   foreach data_slew $data_slews {
     set_input_transition $data_slew $data_inputs
+    set slacks [::boundary::input_slacks $clock $data_inputs {max min}]
     foreach port $data_inputs {
-      set_input_delay 0 -clock $clock $port
       set figures {}
       foreach edge {rise fall} {
-        set setup [input_slack $port $edge max]
+        set setup [dict get $slacks [get_name $port] max $edge]
         lappend figures [expr {$setup eq "" ? "-" : [format %.3f [expr {$period - $setup}]]}]
       }
       foreach edge {rise fall} {
-        set hold [input_slack $port $edge min]
+        set hold [dict get $slacks [get_name $port] min $edge]
         lappend figures [expr {$hold eq "" ? "-" : [format %.3f [expr {-$hold}]]}]
       }
-      unset_input_delay -clock $clock $port
       puts $channel [join [concat input [get_name $port] $clock_slew $data_slew $figures] "\t"]
     }
     puts "views: $corner clock slew $clock_slew ps, [llength $data_inputs] inputs at slew $data_slew ps"

@@ -1,0 +1,234 @@
+# Late tables of a partition's timing view, taken from the timed layout
+#
+# The timing model writes each arc from the cells' tables alone. The layout
+# session times late data as sign-off reads it, on top of the derates, and
+# with the extra delay of gates whose inputs switch together. The late
+# clock-to-output and the setup of the model therefore came out short, by
+# up to 14 ps and 10 ps at SS. This file times the partition at every index point of those
+# tables and writes the figures into them:
+#
+# - late clock-to-output (the rising_edge groups without an sdf_cond): the
+#   late arrival at the port with the clock pin's slew and the load of the
+#   index, the port's own capacitance taken off, with every input timed
+#   from an edge at zero, divided by the late derate that the top applies
+#   to the view's arcs;
+# - setup (setup_rising): the period less the slack of the input, with
+#   every input timed from an edge at zero, at the clock slew and data slew
+#   of the index. The top applies no derate to a constraint.
+#
+# The early clock-to-output, hold, transitions and the clock tree path stay
+# as written.
+
+source [file join [file dirname [info script]] boundary_timing.tcl]
+
+namespace eval ::view_tables {}
+
+# Read the templates of a Liberty text: name -> variable_1, variable_2,
+# index_1, index_2
+proc ::view_tables::templates {lines} {
+  set templates [dict create]
+  set name ""
+  foreach line $lines {
+    if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> name]} {
+      dict set templates $name {}
+    } elseif {$name ne "" && [regexp {^\s*(variable_[12])\s*:\s*(\w+)\s*;} $line -> key value]} {
+      dict set templates $name $key $value
+    } elseif {$name ne "" && [regexp {^\s*(index_[12])\("([^"]*)"\)} $line -> key value]} {
+      dict set templates $name $key [split $value ,]
+    } elseif {[regexp {^\s*\}\s*$} $line]} {
+      set name ""
+    }
+  }
+  return $templates
+}
+
+# Find the tables to time: a list of {kind pin table template first last},
+# where kind is late_output or setup, table is cell_rise, cell_fall,
+# rise_constraint or fall_constraint, and first and last are the line
+# numbers of its values; and the capacitance of each pin
+proc ::view_tables::find {lines clock_port} {
+  set tables {}
+  set capacitances [dict create]
+  set pin ""
+  set related ""
+  set type ""
+  set conditioned 0
+  set open ""
+  set number 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {^\s*bus\(} $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*capacitance\s*:\s*([0-9.eE+-]+)\s*;} $line -> value] && $pin ne ""
+              && ![dict exists $capacitances $pin]} {
+      dict set capacitances $pin $value
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set type ""
+      set conditioned 0
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+    } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
+      set conditioned 1
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\((\w+)\)\s*\{} $line -> table template]} {
+      set kind ""
+      if {$related eq $clock_port && $type eq "rising_edge" && !$conditioned && $table in {cell_rise cell_fall}} {
+        set kind late_output
+      } elseif {$related eq $clock_port && $type eq "setup_rising" && $table in {rise_constraint fall_constraint}} {
+        set kind setup
+      }
+      if {$kind ne ""} {
+        set open [list $kind $pin $table $template]
+        set first [expr {$number + 1}]
+      }
+    } elseif {$open ne "" && [string first "\");" $line] >= 0} {
+      lappend tables [concat $open $first $number]
+      set open ""
+    }
+    incr number
+  }
+  return [list $tables $capacitances]
+}
+
+# Add values to a sorted list of numbers, each once
+proc ::view_tables::merge {list values} {
+  lsort -real -unique [concat $list $values]
+}
+
+# Time the partition at every index point of the tables, and give back the
+# text with the figures written in
+proc ::view_tables::characterize {lines clock_port late_derate spef} {
+  set ::boundary::spef $spef
+  set templates [templates $lines]
+  lassign [find $lines $clock_port] tables capacitances
+  set clock [::boundary::port_clock $clock_port]
+  set clock_name [get_name $clock]
+  set period [get_property $clock period]
+  set data_inputs [::boundary::clear $clock $clock_port]
+
+  # Collect the points that each pin needs
+  set output_clock_slews {}
+  set output_loads [dict create]
+  set input_clock_slews {}
+  set input_points [dict create]
+  foreach entry $tables {
+    lassign $entry kind pin table template
+    if {![dict exists $templates $template]} {
+      error "view tables: $pin $table names an unknown template $template"
+    }
+    set variables [list [dict get $templates $template variable_1] [dict get $templates $template variable_2]]
+    set index_1 [dict get $templates $template index_1]
+    set index_2 [dict get $templates $template index_2]
+    if {$kind eq "late_output"} {
+      if {$variables ne {input_net_transition total_output_net_capacitance}} {
+        error "view tables: $pin $table is indexed by $variables"
+      }
+      set output_clock_slews [merge $output_clock_slews $index_1]
+      dict set output_loads $pin [merge [expr {[dict exists $output_loads $pin] ? [dict get $output_loads $pin] : {}}] $index_2]
+    } else {
+      if {$variables ne {related_pin_transition constrained_pin_transition}} {
+        error "view tables: $pin $table is indexed by $variables"
+      }
+      set input_clock_slews [merge $input_clock_slews $index_1]
+      dict set input_points $pin [merge [expr {[dict exists $input_points $pin] ? [dict get $input_points $pin] : {}}] $index_2]
+    }
+  }
+  puts [format "view tables: %d tables, %d outputs at %d clock slews, %d inputs at %d clock slews" \
+    [llength $tables] [dict size $output_loads] [llength $output_clock_slews] [dict size $input_points] \
+    [llength $input_clock_slews]]
+
+  # Time the late arrival at each output. Every output takes the load of
+  # the same place in its own list at once, as outputs that share a driver
+  # load it together.
+  set figures [dict create]
+  ::boundary::inputs_at_edge $clock $data_inputs 1
+  set steps 0
+  dict for {pin loads} $output_loads {
+    set steps [expr {max($steps, [llength $loads])}]
+  }
+  foreach clock_slew $output_clock_slews {
+    ::boundary::clock_slew $clock_port $clock_slew
+    for {set step 0} {$step < $steps} {incr step} {
+      dict for {pin loads} $output_loads {
+        set load [lindex $loads [expr {min($step, [llength $loads] - 1)}]]
+        set_load [expr {max(0.0, $load - [dict get $capacitances $pin])}] [get_ports $pin]
+      }
+      ::boundary::settle
+      dict for {pin loads} $output_loads {
+        if {$step >= [llength $loads]} {
+          continue
+        }
+        set load [lindex $loads $step]
+        lassign [::boundary::edge_arrivals [get_ports $pin] $clock_name] rise_early rise_late fall_early fall_late
+        if {$rise_late eq "-" || $fall_late eq "-"} {
+          error "view tables: no arrival at $pin from $clock_name"
+        }
+        dict set figures late_output $pin cell_rise $clock_slew $load [expr {$rise_late / $late_derate}]
+        dict set figures late_output $pin cell_fall $clock_slew $load [expr {$fall_late / $late_derate}]
+      }
+    }
+  }
+  set_load 0 [all_outputs]
+  ::boundary::inputs_at_edge $clock $data_inputs 0
+  puts "view tables: timed the outputs"
+
+  # Time the setup of the inputs, all from an edge at zero. Every input
+  # takes the slew of the same place in its own list at once.
+  set steps 0
+  dict for {pin data_slews} $input_points {
+    set steps [expr {max($steps, [llength $data_slews])}]
+  }
+  foreach clock_slew $input_clock_slews {
+    ::boundary::clock_slew $clock_port $clock_slew
+    for {set step 0} {$step < $steps} {incr step} {
+      dict for {pin data_slews} $input_points {
+        set_input_transition [lindex $data_slews [expr {min($step, [llength $data_slews] - 1)}]] [get_ports $pin]
+      }
+      set slacks [::boundary::input_slacks $clock $data_inputs max]
+      dict for {pin data_slews} $input_points {
+        if {$step >= [llength $data_slews]} {
+          continue
+        }
+        set data_slew [lindex $data_slews $step]
+        foreach edge {rise fall} table {rise_constraint fall_constraint} {
+          set slack [dict get $slacks $pin max $edge]
+          if {$slack eq ""} {
+            error "view tables: no setup path from $pin ($edge)"
+          }
+          dict set figures setup $pin $table $clock_slew $data_slew [expr {$period - $slack}]
+        }
+      }
+    }
+    puts "view tables: timed the inputs at clock slew $clock_slew ps"
+  }
+
+  # Write the figures into the tables, in the model's layout of rows
+  set replaced [dict create]
+  foreach entry $tables {
+    lassign $entry kind pin table template first last
+    set rows {}
+    foreach value_1 [dict get $templates $template index_1] {
+      set row {}
+      foreach value_2 [dict get $templates $template index_2] {
+        lappend row [format %.2f [dict get $figures $kind $pin $table $value_1 $value_2]]
+      }
+      lappend rows [join $row ,]
+    }
+    set text " values(\"[join $rows "\",\\\n \""]\");"
+    dict set replaced $first [list $last $text]
+  }
+  set written {}
+  set number 0
+  set skip -1
+  foreach line $lines {
+    if {[dict exists $replaced $number]} {
+      lassign [dict get $replaced $number] skip text
+      lappend written {*}[split $text "\n"]
+    }
+    if {$number > $skip} {
+      lappend written $line
+    }
+    incr number
+  }
+  return $written
+}
