@@ -10,15 +10,18 @@ with the extracted partition at SS and FF. You run it after the views::
   make check-views-selftest THREADS=2
 
 The first target times the routed partition in a layout session of one
-corner (``scripts/check_views.tcl``, about 85 s a corner on two threads),
+corner (``scripts/check_views.tcl``, about 5 s a corner on four threads),
 with the partition's constraints less the port drivers and with the tool
 layer's hooks, as the abstract session reads them. The port budgets and the
-clock uncertainty are cleared and each input is timed alone from an edge at
-zero. The figures are taken at clock slews of 0, 40 and 80 ps, data slews of
-0 and 40 ps and output loads of 0, 10 and 20 fF, which span what sign-off
-allows a clock pin and the partition nets of the placed top (up to 19 fF).
-``scripts/check_views.py`` then reads each figure off the view at the same
-slews, with the output pin's own capacitance added to the load:
+clock uncertainty are cleared. The figures are taken at clock slews of 0, 40
+and 80 ps, data slews of 0 and 40 ps and output loads of 0, 10 and 20 fF,
+which span what sign-off allows a clock pin and the partition nets of the
+placed top (up to 19 fF). Every input is timed from an edge at zero, the
+outputs' figures too, and each input's setup and hold are read from the
+paths that start at it. Before each figure the session reads the
+parasitics again (see below). ``scripts/check_views.py`` then reads each
+figure off the view at the same slews, with the output pin's own
+capacitance added to the load:
 
 ===============  ===========================  ==============================
 Port             View                         Extracted partition
@@ -49,13 +52,93 @@ check therefore derates the clock-to-output arcs in the same way before it
 compares them. Setup, hold and the clock tree path take no derate at the
 top and are compared as written.
 
+Views written from the timed layout
+-----------------------------------
+
+The abstract (``flow/lu_bank_abstract.tcl``) now writes the timing model,
+moves its max clock tree path as before, and then times the extracted
+partition at every index point of two kinds of table and writes the
+figures in (``flow/view_tables.tcl``):
+
+- the late clock-to-output (the ``rising_edge`` groups without an
+  ``sdf_cond``): the late arrival at the port, at the clock slew and load
+  of the index less the pin's own capacitance, divided by the top's late
+  derate of 1.05, which the top puts back;
+- the setup (``setup_rising``): the period less the slack from each edge
+  of the input, at the clock slew and data slew of the index.
+
+Each output and input takes the load or slew of the same place in its own
+index list at once. The early clock-to-output, hold, transitions and the
+clock tree path stay as the model wrote them. The SS, TT and FF views take
+526 tables each: 111 outputs at 5 or 6 clock slews and up to 7 loads, and
+152 inputs at 8 clock slews and 8 data slews. The three corners take 15 s
+together on four threads a corner.
+
+Two properties of the layout session's timing shaped both the abstract and
+the check, which share the timing procedures (``flow/boundary_timing.tcl``):
+
+1. **Stale crosstalk windows.** The session reads each net's crosstalk from
+   the timing windows of its neighbours as they stood when it was last
+   timed, and a change of clock slew, load or input delay does not renew
+   them all. The same point therefore read differently after different
+   histories: the late rise of ``xout_data[33]`` at 40 ps of clock slew and
+   the pin's own load read 341.9 ps after the loads had stepped through 0
+   to 46 fF at 40 ps, and 337.0 ps in a session that set the point at once;
+   the rising setup of ``cmd_valid`` at zero slews read 19.8 ps in a fresh
+   session and 29.8 ps after every other input had been timed alone in
+   turn, with its hold. Re-issuing the aim, the clock propagation or the
+   derates did not renew the windows; reading the parasitics again did.
+   Both scripts therefore read the parasitics again before every figure.
+2. **Inputs timed together.** Timed alone, with the others untimed, an input
+   that meets other inputs at a gate reads what the others' stale windows
+   leave. Both scripts now time every input from an edge at zero and read
+   each input's setup and hold from the paths that start at it, and time
+   the outputs in the same state. This is also the state of the
+   partition's sign-off, where every input has the same budget.
+
+The check's definition changed with it: its earlier figures for
+``cmd_valid``, ``xin_valid`` and ``piv_valid`` (below) were those of one
+history, not of the layout.
+
 Results
 -------
 
+``make check-views`` on the views of commit 5bd8e7e, written from the
+routed partition of that commit, passes at both corners. The check prints
+the spread of view less layout for each kind of figure over all ports and
+points:
+
+=================================  ================  ================
+Figure                             SS (ps)           FF (ps)
+=================================  ================  ================
+clock tree path max, against mean  +0.00 to +1.29    -0.00 to +2.15
+clock tree path min, against min   -0.76 to +0.86    -0.82 to +2.14
+clock-to-output early              +0.50 to +1.23    +0.58 to +0.99
+clock-to-output late               -0.87 to +0.39    -0.45 to +0.25
+setup                              -0.01 to +0.01    -0.01 to +0.04
+hold                               -0.01 to +0.01    -0.01 to +0.01
+=================================  ================  ================
+
+What the check still tests independently: the early clock-to-output, the
+hold and the clock tree path, which the model writes and the abstract does
+not touch; the late clock-to-output between index points (loads of 10 and
+20 fF fall between them, and the table is read by linear interpolation);
+and the writing of the tables and of the derate. The setup and the late
+clock-to-output at the check's clock slews of 0, 40 and 80 ps and data
+slews of 0 and 40 ps are index points, where the check and the abstract
+time the same state: there they agree by construction, as the spread of
+0.01 ps shows, and test only the bookkeeping. Hold agreeing to 0.01 ps in
+the new state, where the model wrote it in its own session, shows that the
+renewed state is the one that the model times.
+
+First views, as the timing model wrote them
+-------------------------------------------
+
 The figures below come from the view check of the clean sign-off run
-(record 015), on views whose min clock tree path is left as written. Both
-corners fail. Each row gives the worst difference of the group, view less
-layout, over all its ports and points:
+(record 015), on views whose min clock tree path is left as written, with
+each input timed alone and no renewal of the windows. Both corners fail.
+Each row gives the worst difference of the group, view less layout, over
+all its ports and points:
 
 =========  ======================  ==============  ==============
 Group      Figure                  SS (ps)         FF (ps)

@@ -260,6 +260,16 @@ def report(result):
         verdict = "FAIL" if Result.excess(worst) > 0 else "PASS"
         print(f"{group:10s} {result.corner:6s} {verdict:6s} {difference:>9s} {worst['tolerance']:9.1f}  {worst['port']:16s} "
               f"{worst['figure']:46s} {worst['point']}")
+    # The spread of view less layout for each kind of figure, over all ports
+    kinds = {}
+    for figure in result.figures:
+        name = figure["figure"]
+        kind = name.rsplit(" ", 1)[0] if name.endswith((" rise", " fall")) else name
+        if figure["difference"] is not None:
+            kinds.setdefault(kind, []).append(figure["difference"])
+    for kind, differences in kinds.items():
+        print(f"spread {result.corner} {kind}: {len(differences)} figures, view less layout "
+              f"{min(differences):+.2f} to {max(differences):+.2f} ps")
     failures = {}
     for figure in result.figures:
         if Result.excess(figure) > 0:
