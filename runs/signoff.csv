@@ -3,19 +3,19 @@ aksu_luf,bench_factor_cycles,14678
 aksu_luf,bench_load_cycles,4096
 aksu_luf,bench_operand_latency_cycles,2
 aksu_luf,bench_unload_cycles,4096
-aksu_luf,cell_area_um2,3853.48
+aksu_luf,cell_area_um2,3980.63
 aksu_luf,core_area_um2,13609.1
 aksu_luf,die_area_um2,84417.5
 aksu_luf,excepted_endpoints,1470
 aksu_luf,exceptions,16
-aksu_luf,hold_slack_ns,0.012036
+aksu_luf,hold_slack_ns,0.010719
 aksu_luf,max_delays_ns,13.333
 aksu_luf,period_ns,1.111
-aksu_luf,power_mw,263.76
-aksu_luf,setup_slack_ns,0.173447
-aksu_luf,synth_cells,14052
+aksu_luf,power_mw,264.077
+aksu_luf,setup_slack_ns,0.153463
+aksu_luf,synth_cells,14054
 aksu_luf,timed_endpoints,25710
-aksu_luf,wire_length_um,405301
+aksu_luf,wire_length_um,412923
 lu_bank,bench_factor_cycles,14678
 lu_bank,bench_load_cycles,4096
 lu_bank,bench_operand_latency_cycles,2
