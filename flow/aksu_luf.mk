@@ -227,3 +227,31 @@ early-aksu_luf: $(AKSU_LUF)/3_global_place.def views-lu_bank
 
 clean-aksu_luf:
 	rm -rf $(AKSU_LUF)
+
+# Worst slew on the scan-enable and test-mode trees of each routed level at
+# SS, with the controls free, against the constraints' max transition. The
+# partition's test_mode pin drives nothing inside it, so only its scan_en
+# is followed there. The selftest asks for a limit under the top's worst
+# pin and requires a FAIL.
+SCAN_SLEW_LIMIT ?= 320
+SCAN_SLEW_ENV := FLOW_CORNERS=SS
+.PHONY: scan-slew scan-slew-lu_bank scan-slew-aksu_luf scan-slew-selftest
+
+scan-slew: scan-slew-lu_bank scan-slew-aksu_luf
+
+scan-slew-lu_bank: $(LU_BANK)/8_final.def scripts/scan_enable_slew.tcl
+	$(LU_BANK_ENV) $(SCAN_SLEW_ENV) SCAN_CONTROLS=scan_en SCAN_SLEW_LIMIT=$(SCAN_SLEW_LIMIT) \
+	  $(call layout,scripts/scan_enable_slew.tcl) 2>&1 | tee $(LU_BANK)/logs/scan_slew.log
+
+scan-slew-aksu_luf: $(AKSU_LUF)/8_final.def scripts/scan_enable_slew.tcl
+	$(AKSU_LUF_ENV) $(SCAN_SLEW_ENV) SCAN_CONTROLS='scan_en test_mode' SCAN_SLEW_LIMIT=$(SCAN_SLEW_LIMIT) \
+	  $(call layout,scripts/scan_enable_slew.tcl) 2>&1 | tee $(AKSU_LUF)/logs/scan_slew.log
+
+scan-slew-selftest: $(AKSU_LUF)/8_final.def scripts/scan_enable_slew.tcl
+	@if $(AKSU_LUF_ENV) $(SCAN_SLEW_ENV) SCAN_CONTROLS='scan_en test_mode' SCAN_SLEW_LIMIT=100 $(call layout,scripts/scan_enable_slew.tcl) \
+	    > $(AKSU_LUF)/logs/scan_slew_selftest.log 2>&1; then \
+	  echo "scan-slew-selftest: FAIL, a limit of 100 ps passed"; exit 1; \
+	fi
+	@grep -E '^scan slew: aksu_luf SS scan_en .* [1-9][0-9]* over 100 ps: FAIL' $(AKSU_LUF)/logs/scan_slew_selftest.log \
+	  || { echo "scan-slew-selftest: FAIL, no FAIL line for scan_en"; exit 1; }
+	@echo "scan-slew-selftest: PASS"
