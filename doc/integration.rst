@@ -38,8 +38,8 @@ north  528       M5, M7     x 131.09 to 179.02     ``opnd_in[527:0]``
 south  528       M5, M7     x 131.09 to 179.02     ``opnd_out[527:0]``
 =====  ========  =========  =====================  =================================
 
-The pins and instances above are those of the closing layout (run 015,
-commit 6027677). The west and east pins sit on the 12 um channel between
+The pins and instances above are those of the closing layout (run 016,
+commit 209df14). The west and east pins sit on the 12 um channel between
 the partitions, which carries no cells and no supply straps on M4 and M6. The operand pins
 stand over the centre column, where the bus runs through the block on M5
 and M7. Signals use M2 to M7, and M8 and M9 carry only the supply mesh.
@@ -126,23 +126,23 @@ xout_*, cand_*, sts_*                 shift  --              861 / 0
 scan_en, scan_in[3:0], scan_out[3:0]  shift  4,000 / 0       4,000 / 0
 ====================================  =====  ==============  ==============
 
-The flat timing of both levels on their extracted parasitics (run 015,
-commit 6027677) shows what
+The flat timing of both levels on their extracted parasitics (run 016,
+commit 209df14) shows what
 each placement leaves. The table gives the worst setup slack at SS and the
 worst hold slack at SS or FF of the hops through each port group, in ps.
 
 =========  ===============  ===============  ===============  ===============
 Ports      u_bank0          u_bank1          u_bank2          u_bank3
 =========  ===============  ===============  ===============  ===============
-cmd_*      +428 / +53       +494 / +61       +513 / +57       +530 / +46
-rst_n      +237 / +130      +354 / +116      +474 / +88       +508 / +92
-xin_*      +371 / +54       +332 / +57       +421 / +52       +387 / +44
-piv_*      +356 / +47       +361 / +54       +363 / +50       +372 / +58
-xout_*     +510 / +38       +495 / +35       +469 / +27       +496 / +27
-cand_*     +230 / +24       +312 / +43       +296 / +45       +394 / +40
-sts_*      +576 / +96       +399 / +103      +555 / +94       +681 / +76
-scan_in    +556 / +33       +596 / +37       +520 / +49       +616 / +35
-scan_out   +178 / +51       +191 / +45       +194 / +56       +150 / +61
+cmd_*      +374 / +53       +501 / +65       +498 / +58       +519 / +44
+rst_n      +468 / +97       +459 / +106      +442 / +119      +442 / +128
+xin_*      +400 / +60       +354 / +67       +309 / +50       +316 / +50
+piv_*      +346 / +68       +349 / +75       +358 / +58       +361 / +57
+xout_*     +477 / +28       +417 / +28       +378 / +32       +351 / +27
+cand_*     +258 / +28       +321 / +45       +340 / +26       +387 / +30
+sts_*      +594 / +73       +588 / +71       +599 / +74       +693 / +58
+scan_in    +466 / +55       +544 / +35       +492 / +38       +580 / +39
+scan_out   +138 / +56       +148 / +58       +165 / +64       +130 / +60
 =========  ===============  ===============  ===============  ===============
 
 In shift mode the same paths have 9.1 ns or more of setup slack, and the
@@ -158,11 +158,12 @@ Figure                        Measured
 ============================  =============================================
 bank access, bank 0 to 3      6, 6, 6 and 6 cycles, 2,048 reads each
 pivot loop, columns 0 to 15   19 cycles at every column, in each of the
-                              cases piv_banks, piv_same and piv_diag
+                              cases workload, piv_same and piv_diag
 ============================  =============================================
 
 The limits are 7 cycles for a bank access, equal in all banks, and 20 for
-the pivot loop. The probe ran on 6027677 with ``make probe``.
+the pivot loop. The probe ran on 209df14 with ``make probe``, within the
+clean sign-off run (record 016).
 
 Using the block
 ---------------
@@ -226,12 +227,12 @@ their M6 pins.
 Level      Share   VDD drop  VSS drop  Worst point
 =========  ======  ========  ========  ===============================================
 lu_bank    0.5%    0.162%    0.162%    the SRAMs
-aksu_luf   2.5%    1.571%    1.797%    VDD over u_bank3, VSS at the column's north end
-sum        3%      1.733%    1.959%
+aksu_luf   2.5%    1.571%    1.489%    VDD over u_bank3, VSS at the column's south end
+sum        3%      1.733%    1.651%
 =========  ======  ========  ========  ===============================================
 
-The drops are static, from the sign-off runs of each level (run 015,
-commit 6027677), with each
+The drops are static, from the sign-off runs of each level (run 016,
+commit 209df14), with each
 partition counted at its own run's power. ``make ir-budget`` adds them on
 each rail. They rest on the estimated SRAM power of 3.5 mW for each 256x64
 macro and 5 mW for each 256x128 macro, and are estimates.
@@ -243,7 +244,7 @@ The SRAMs are abstract models (fakeram), so every figure that depends on
 their size, timing or power is an estimate. The latencies and cycle counts
 were measured in simulation, by the testbench's workload run and the
 latency probe, and the rest come from the clean sign-off run of both levels
-(record 015 in ``runs/``).
+(record 016 in ``runs/``).
 
 ===============================  ==========  ==========  ==========  ========
 Figure                           Budget      Measured    Limit       Estimate
@@ -255,7 +256,7 @@ factor_cycles                    14,776      14,678      21,000      yes
 unload_cycles                    4,096       4,096       4,096       yes
 operand_latency_cycles           2           2           2           no
 static IR drop, VDD              2.5 + 0.5%  1.733%      3%          yes
-static IR drop, VSS              2.5 + 0.5%  1.959%      3%          yes
+static IR drop, VSS              2.5 + 0.5%  1.651%      3%          yes
 SLVT share, each level           25%         0%          25%         no
 ===============================  ==========  ==========  ==========  ========
 
@@ -306,6 +307,16 @@ File                     Made from                                   Use
 ``MANIFEST.tsv``         ``scripts/handoff_manifest.py``             size, SHA-256 and source of every other
                                                                      file
 =======================  ==========================================  ==========================================
+
+The partition's views take their late clock-to-output and their setup from
+the extracted partition, timed at every index point of those tables, and
+their early arcs, hold and clock tree path from the timing model. ``make
+check-views`` compares the SS and FF views with the extracted partition,
+and passes in the closing run within 2.2 ps (record 013). The TT view is
+written the same way but not checked. The tile's own views are written by
+the timing model alone; on the partition that left the late
+clock-to-output up to 14 ps and the setup of a few inputs up to 10 ps off
+at SS, and no check compares the tile's views with its layout.
 
 The netlists are the ones that the sign-off runs wrote, not the flow's
 ``8_final.v``. They leave out the fillers and other cells without signal

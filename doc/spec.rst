@@ -726,7 +726,7 @@ bump rows. A strap that serves a strip of width s, with resistance r per um,
 drops J s r L^2 / 2 at a distance L from the row that feeds it, where J is
 the current density. The SRAM corners of the partitions draw about
 5.7 uA/um2 (4 W/mm2 at 0.7 V, estimate) and the centre column, whose own
-cells take about 25 mW over 13,600 um2 (run 015), about 2.7 uA/um2 (estimate). At the
+cells take about 25 mW over 13,600 um2 (run 016), about 2.7 uA/um2 (estimate). At the
 SRAM corners an M9 strap (s = 20 um) drops 4.1 mV (0.6%) at L = 20 um. The
 earlier pattern left the north end of the centre column 46 um past the last
 VSS row and fed it from one side, where the same formula gives 21.7 mV, close

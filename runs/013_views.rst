@@ -86,8 +86,9 @@ the check, which share the timing procedures (``flow/boundary_timing.tcl``):
    to 46 fF at 40 ps, and 337.0 ps in a session that set the point at once;
    the rising setup of ``cmd_valid`` at zero slews read 19.8 ps in a fresh
    session and 29.8 ps after every other input had been timed alone in
-   turn, with its hold. Re-issuing the aim, the clock propagation or the
-   derates did not renew the windows; reading the parasitics again did.
+   turn, with its hold. Setting the tool layer's timing hook again, the
+   clock propagation or the derates did not renew the windows; reading the
+   parasitics again did.
    Both scripts therefore read the parasitics again before every figure.
 2. **Inputs timed together.** Timed alone, with the others untimed, an input
    that meets other inputs at a gate reads what the others' stale windows
@@ -104,7 +105,9 @@ Results
 -------
 
 ``make check-views`` on the views of commit 5bd8e7e, written from the
-routed partition of that commit, passes at both corners. The check prints
+routed partition of that commit, passes at both corners, and so does the
+view check of the clean sign-off run of record 016 (commit 209df14), with
+the same figures. The check prints
 the spread of view less layout for each kind of figure over all ports and
 points:
 

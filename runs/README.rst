@@ -29,6 +29,11 @@ Run  Commit   Stage reached        WNS     TNS    Hold   Overflow   DRC  Cells  
 015  6027677  top sign-off         +173.4  0      +12.0  13 (GR)    0    26,273  84,418 (die)   015
 015  6027677  flat, routed         +31.9   0      +3.1   --         --   --      --             015
 015  6027677  release runs         +3.9    0      +9.4   13 (GR)    0    --      --             015
+013  5bd8e7e  views from layout    --      --     --     --         --   --      --             013
+016  209df14  partition sign-off   +3.9    0      +9.4   0          0    25,812  16,929 (die)   016
+016  209df14  top sign-off         +153.5  0      +10.7  11 (GR)    0    27,850  84,418 (die)   016
+016  209df14  flat, routed         +33.2   0      +2.6   --         --   --      --             016
+016  209df14  release runs         +3.9    0      +9.4   11 (GR)    0    --      --             016
 ===  =======  ===================  ======  =====  =====  =========  ===  ======  =============  ======
 
 RTL freeze

@@ -18,34 +18,34 @@ centre column and the top's cells between them. The routed partition is
 ## Targets and results
 
 Every figure below comes from one `make signoff` in a clean checkout of
-commit 6027677 (record 015 in `runs/`), where the testbench and the latency
-probe also measured the cycle counts and latencies in simulation. The two
-rows that name record 014 were measured on the layout of commit 35b44c8,
-whose databases have the same checksums as the clean run's. Figures that
-rest on the abstract SRAM models are estimates.
+commit 209df14 (record 016 in `runs/`), where the testbench and the latency
+probe also measured the cycle counts and latencies in simulation. The
+scan-enable slew was measured by `make scan-slew`, added in commit 55778f7,
+on that run's databases. Figures that rest on the abstract SRAM models are
+estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| `lu_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 015 |
-| `aksu_luf` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 015 |
-| `lu_bank` setup at SS, hold at FF (estimate) | 0 or more | +3.9 ps, +9.4 ps | 015 |
-| `aksu_luf` setup at SS, hold at FF (estimate) | 0 or more | +173.4 ps, +12.0 ps | 015 |
-| flat timing of both levels, setup at SS, hold (estimate) | 0 or more | setup +31.9 ps, hold +3.1 ps over both modes; hops +150.5 ps and +23.9 ps | 015 |
-| static IR drop, VDD and VSS (estimate) | 0.5% in `lu_bank`, 2.5% at the top, 3% in all | VDD 0.16% + 1.57% = 1.73%, VSS 0.16% + 1.80% = 1.96% | 015 |
-| scan-enable slew at SS | at most 320 ps | 139.0 ps at the worst of 5,702 pins | 014 |
-| global route overflow at the top | 0 | 13 tracks, open (`signoff/pending`) | 014 |
+| `lu_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 016 |
+| `aksu_luf` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 016 |
+| `lu_bank` setup at SS, hold at FF (estimate) | 0 or more | +3.9 ps, +9.4 ps | 016 |
+| `aksu_luf` setup at SS, hold at FF (estimate) | 0 or more | +153.5 ps, +10.7 ps | 016 |
+| flat timing of both levels, setup at SS, hold (estimate) | 0 or more | setup +33.2 ps, hold +2.6 ps over both modes; hops +130.1 ps and +26.4 ps | 016 |
+| static IR drop, VDD and VSS (estimate) | 0.5% in `lu_bank`, 2.5% at the top, 3% in all | VDD 0.16% + 1.57% = 1.73%, VSS 0.16% + 1.49% = 1.65% | 016 |
+| scan-enable slew at SS | at most 320 ps | top 144.1 ps at the worst of 5,998 pins, `lu_bank` 220.3 ps at the worst of 4,395 | 016 |
+| global route overflow at the top | 0 | 11 tracks, open (`signoff/pending`) | 016 |
 | factor_cycles | at most 21,000 | 14,678 | testbench workload run |
 | load_cycles, unload_cycles | 4,096 | 4,096 and 4,096 | testbench workload run |
 | operand bus latency | exactly 2 | 2 in every run | testbench, every run |
 | bank access | at most 7, equal in all banks | 6 in each of the four banks | latency probe |
 | pivot loop | at most 20 | 19 at every column | latency probe |
-| die outline | 84,418 um2 at the top, 16,930 um2 a partition | 84,417.5 and 16,929.4 um2 | 015 |
-| cells (estimate) | about 21,000 a partition, 99,000 in all | 19,904 a partition and 93,650 in all at synthesis; placed, 25,812 a partition and 26,273 at the top | 015 |
-| SLVT share | at most 25% at each level | 0% at both | 015 |
-| scan shift through every chain | all 16 chains | 16 of 16 pass on the sign-off netlists | 015 |
-| coverage of lines and branches | at least 90% | 100% at both levels | 015 |
-| mutants (all modules, control) | 85%, 70% | `lu_bank` 96.7%, 75%; `aksu_luf` 96.7%, 95% | 015, record 012 |
-| partition views against the extracted partition | within 3 ps or 2% | fail at SS and FF, open | 015, record 013 |
+| die outline | 84,418 um2 at the top, 16,930 um2 a partition | 84,417.5 and 16,929.4 um2 | 016 |
+| cells (estimate) | about 21,000 a partition, 99,000 in all | 19,904 a partition and 93,652 in all at synthesis; placed, 25,812 a partition and 27,850 at the top | 016 |
+| SLVT share | at most 25% at each level | 0% at both | 016 |
+| scan shift through every chain | all 16 chains | 16 of 16 pass on the sign-off netlists | 016 |
+| coverage of lines and branches | at least 90% | 100% at both levels | 016 |
+| mutants (all modules, control) | 85%, 70% | `lu_bank` 96.7%, 75%; `aksu_luf` 96.7%, 95% | 016, record 012 |
+| partition views against the extracted partition | within 3 ps or 2% | pass at SS and FF; largest difference 2.2 ps (clock tree path at FF) | 016, record 013 |
 
 ## Status
 
@@ -59,26 +59,24 @@ testbench, with a core reset at a column's end that kills the lane-tag
 mutants; unit benches, the latency probe, the reset structure check, the
 four-state reset simulation and the scan shift simulation; both levels from
 synthesis to GDS; the top's bump rows and supply mesh, its scan-enable
-tree, the partitions' clock latency in their views, and the flat timing of
-both levels; the hand-off views (`make handoff`) and the integration notes.
+tree, the partitions' clock latency in their views, the partition's views
+written from its timed layout and checked against it, and the flat timing
+of both levels; the hand-off views (`make handoff`) and the integration
+notes.
 
-Open, each with its figure in `signoff/pending` or in its record: the top's
-global route leaves 13 tracks of overflow, one track at a time on gcell
-edges that have free tracks (detailed routing is clean); the partition's
-views miss the extracted partition by up to 14 ps on late clock-to-output
-and 9 ps on setup (record 013), so `make signoff` ends with the view check
-as its one failed step. Mutant survivors that no sequence at the ports can
-reach are listed with their reasons in record 012.
+Open, with its figure in `signoff/pending`: the top's global route leaves
+11 tracks of overflow, one track at a time on gcell edges that have free
+tracks (detailed routing is clean). Mutant survivors that no sequence at
+the ports can reach are listed with their reasons in record 012.
 
 Both levels give SIGNOFF PASS in one clean `make signoff` on commit
-6027677, and the flat timing, the scan shift, the four-state reset
-simulation, the latency probe, the reset structure check and the IR budget
-pass in that run. The project's own view check fails there, and the top's
-global route does not reach zero overflow; both are listed above and in
-`signoff/pending`. The release runs of the sign-off command
-(`signoff run --release`) give SIGNOFF PASS at both levels on the clean
-run's databases. Release 1.0, its commit, its runs and what was and was not
-checked are described in `doc/release.rst`.
+209df14, and every step of it passes: the flat timing, the scan shift, the
+four-state reset simulation, the latency probe, the reset structure check,
+the IR budget and the view check. The top's global route does not reach
+zero overflow; that is listed above and in `signoff/pending`. The release
+runs of the sign-off command (`signoff run --release`) give SIGNOFF PASS at
+both levels on the clean run's databases. Release 1.0, its commit, its runs
+and what was and was not checked are described in `doc/release.rst`.
 
 ## Running
 
@@ -96,7 +94,8 @@ and the testbench with coverage and mutants at both levels.
 GDS, runs the sign-off command on each, and then the flat timing, the scan
 shift on the sign-off netlists, the four-state reset simulation, the latency
 probe, the reset structure check, the IR budget of both levels and the view
-check, and ends with its own count. The thread count is part of the
+check, and ends with its own count. `make scan-slew` reads the worst slew
+of the scan-enable and test-mode trees of both routed levels. The thread count is part of the
 result: the runs repeat exactly at the same count. `make handoff` then
 collects the views that chip integration takes (`doc/integration.rst`,
 section Hand-off views). Build results go to `build/`, which is never
