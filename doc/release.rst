@@ -1,6 +1,10 @@
 Release 1.0
 ===========
 
+Release 1.0 is not signed off in full: the sign-off command gives SIGNOFF
+PASS at both levels, but one item, the top's global route overflow, stays
+open in ``signoff/pending`` (see below).
+
 Release 1.0 of Aksu-LUF is the layout of commit 209df14, which one
 ``make signoff THREADS=8`` built from an empty build folder (record 016 in
 ``runs/``). The commits after it add the scan-enable slew check

@@ -66,7 +66,9 @@ notes.
 
 Open, with its figure in `signoff/pending`: the top's global route leaves
 11 tracks of overflow, one track at a time on gcell edges that have free
-tracks (detailed routing is clean). Mutant survivors that no sequence at
+tracks (detailed routing is clean). With that item open, release 1.0 is not
+signed off in full: the sign-off command gives SIGNOFF PASS at both levels,
+but the closure's goal of a global route without overflow is not met. Mutant survivors that no sequence at
 the ports can reach are listed with their reasons in record 012.
 
 Both levels give SIGNOFF PASS in one clean `make signoff` on commit
