@@ -95,6 +95,15 @@ proc ::view_tables::merge {list values} {
   lsort -real -unique [concat $list $values]
 }
 
+# Give the length of the longest list among the values of a dict
+proc ::view_tables::longest {lists} {
+  set length 0
+  dict for {key list} $lists {
+    set length [expr {max($length, [llength $list])}]
+  }
+  return $length
+}
+
 # Time the partition at every index point of the tables, and give back the
 # text with the figures written in
 proc ::view_tables::characterize {lines clock_port late_derate spef} {
@@ -142,12 +151,10 @@ proc ::view_tables::characterize {lines clock_port late_derate spef} {
   # load it together.
   set figures [dict create]
   ::boundary::inputs_at_edge $clock $data_inputs 1
-  set steps 0
-  dict for {pin loads} $output_loads {
-    set steps [expr {max($steps, [llength $loads])}]
-  }
+  # The timing is settled after the loads are set, before any figure
+  set steps [longest $output_loads]
   foreach clock_slew $output_clock_slews {
-    ::boundary::clock_slew $clock_port $clock_slew
+    set_input_transition $clock_slew [get_ports $clock_port]
     for {set step 0} {$step < $steps} {incr step} {
       dict for {pin loads} $output_loads {
         set load [lindex $loads [expr {min($step, [llength $loads] - 1)}]]
@@ -174,12 +181,10 @@ proc ::view_tables::characterize {lines clock_port late_derate spef} {
 
   # Time the setup of the inputs, all from an edge at zero. Every input
   # takes the slew of the same place in its own list at once.
-  set steps 0
-  dict for {pin data_slews} $input_points {
-    set steps [expr {max($steps, [llength $data_slews])}]
-  }
+  # The timing is settled once the input delays are set, before any figure
+  set steps [longest $input_points]
   foreach clock_slew $input_clock_slews {
-    ::boundary::clock_slew $clock_port $clock_slew
+    set_input_transition $clock_slew [get_ports $clock_port]
     for {set step 0} {$step < $steps} {incr step} {
       dict for {pin data_slews} $input_points {
         set_input_transition [lindex $data_slews [expr {min($step, [llength $data_slews] - 1)}]] [get_ports $pin]
