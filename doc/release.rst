@@ -9,8 +9,10 @@ Release 1.0 of Aksu-LUF is the layout of commit 209df14, which one
 ``make signoff THREADS=8`` built from an empty build folder (record 016 in
 ``runs/``). The commits after it add the scan-enable slew check
 (``make scan-slew``, which reads the routed databases and builds nothing),
-documents and run records, so a rebuild on any of them gives the same
-layout.
+documents and run records, and simplify two loops of the partition's view
+writer (commit 98139e5), whose SS, TT and FF views came out with the same
+checksums as the clean run's. A rebuild on any of them therefore gives the
+same views, and the stages that follow them the same layout.
 
 Figures
 -------
