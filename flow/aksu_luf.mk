@@ -255,3 +255,29 @@ scan-slew-selftest: $(AKSU_LUF)/8_final.def scripts/scan_enable_slew.tcl
 	@grep -E '^scan slew: aksu_luf SS scan_en .* [1-9][0-9]* over 100 ps: FAIL' $(AKSU_LUF)/logs/scan_slew_selftest.log \
 	  || { echo "scan-slew-selftest: FAIL, no FAIL line for scan_en"; exit 1; }
 	@echo "scan-slew-selftest: PASS"
+
+# Hold cells of each routed level by the class of endpoint that their chain
+# drives, with the clock arrival of the launching and capturing registers
+# at FF on the extracted wires. The targets read the routed databases as
+# they stand and never rebuild a stage. The selftest names parasitics that
+# do not exist and requires the report to fail.
+HOLD_REPORT_ENV := FLOW_CORNERS=FF
+.PHONY: hold-report hold-report-lu_bank hold-report-aksu_luf hold-report-selftest
+
+hold-report: hold-report-lu_bank hold-report-aksu_luf
+
+hold-report-lu_bank: scripts/hold_cells.tcl
+	$(LU_BANK_ENV) $(HOLD_REPORT_ENV) $(call layout,scripts/hold_cells.tcl) 2>&1 | tee $(LU_BANK)/logs/hold_cells.log
+
+hold-report-aksu_luf: scripts/hold_cells.tcl
+	$(AKSU_LUF_ENV) $(HOLD_REPORT_ENV) MACRO_LIBS='$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LU_BANK_FAST_LIB)' \
+	  $(call layout,scripts/hold_cells.tcl) 2>&1 | tee $(AKSU_LUF)/logs/hold_cells.log
+
+hold-report-selftest: scripts/hold_cells.tcl
+	@if $(LU_BANK_ENV) $(HOLD_REPORT_ENV) HOLD_SPEF=missing.spef $(call layout,scripts/hold_cells.tcl) \
+	    > $(LU_BANK)/logs/hold_cells_selftest.log 2>&1; then \
+	  echo "hold-report-selftest: FAIL, the report ran without parasitics"; exit 1; \
+	fi
+	@grep -q 'hold cells: no parasitics in' $(LU_BANK)/logs/hold_cells_selftest.log \
+	  || { echo "hold-report-selftest: FAIL, no line for the missing parasitics"; exit 1; }
+	@echo "hold-report-selftest: PASS"
