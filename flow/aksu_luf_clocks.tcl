@@ -107,16 +107,6 @@ proc repair_design_with_scan {args} {
   set_case_analysis 0 $controls
 }
 
-# Repair hold with the kit's hold buffers too, which the platform bars with
-# its other small cells. With them the tree stage needed 3,225 hold cells
-# instead of 6,178. They are barred again at once, because other repairs
-# took them as slow slew buffers.
-proc repair_hold {args} {
-  set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-  unset_dont_use $hold_cells
-  repair_timing -hold {*}$args
-  set_dont_use $hold_cells
-}
 
 # Extract the routed wires and give them to the timer
 proc read_extracted {spef_file} {

@@ -3,6 +3,7 @@
 source flow/common_setup.tcl
 source flow/common_checks.tcl
 source flow/common_reports.tcl
+source flow/common_scan.tcl
 source flow/aksu_luf_clocks.tcl
 
 # Read the partition's timing view of each corner
@@ -138,11 +139,14 @@ foreach pin $buffer_pins {
 
 # Clock the operand input stage early
 # Its registers take opnd_in straight from the pins with a hold budget of
-# zero from the mean arrival, which would cost some 80 ps (SS) of hold
-# cells on each of 528 bits. Each round lifts the leaf buffers that clock
-# only this stage one level up the tree, until the stage leads the mean
-# by the aim. The long path from stage 1 to stage 2 gains the same time.
-set stage_lead 35.0
+# zero from the mean arrival, which would cost one to two hold cells on
+# each of 528 bits. Each round lifts the leaf buffers that clock only this
+# stage one level up the tree, until the stage leads the mean by the aim
+# at FF, where hold binds. A lift trades a buffer for a longer wire, so a
+# lead judged at SS, where cells are slow, came out at 2 to 7 ps at FF.
+# The long path from stage 1 to stage 2 gains the same time.
+set stage_lead 30.0
+set stage_corner FF
 set stage_flops {}
 foreach inst [$block getInsts] {
   if {[string match {u_opnd.stage1*} [string map {\\ {}} [$inst getName]]] && [string match SDF* [[$inst getMaster] getName]]} {
@@ -162,12 +166,12 @@ foreach inst $stage_flops {
     lappend stage_leaves $net
   }
 }
-for {set round 0} {$round < 3} {incr round} {
-  set register_mean [mean_clock_arrival core_clk $estimate_corner]
-  set arrivals [lmap inst $stage_flops {clock_arrival [string map {\\ {}} [$inst getName]]/CLK core_clk $estimate_corner}]
+for {set round 0} {$round <= 6} {incr round} {
+  set register_mean [mean_clock_arrival core_clk $stage_corner]
+  set arrivals [lmap inst $stage_flops {clock_arrival [string map {\\ {}} [$inst getName]]/CLK core_clk $stage_corner}]
   set lead [expr {$register_mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts [format "cts: operand stage 1 leads the registers by %.1f ps on %d leaf nets" $lead [llength $stage_leaves]]
-  if {$lead >= $stage_lead - 5.0} {
+  puts [format "cts: operand stage 1 leads the registers by %.1f ps at %s on %d leaf nets" $lead $stage_corner [llength $stage_leaves]]
+  if {$lead >= $stage_lead - 5.0 || $round == 6} {
     break
   }
 
@@ -286,6 +290,65 @@ foreach net [lsort -unique $old_leaves] {
 estimate_parasitics -placement
 connect_supplies
 
+# Order the top segments of the chains by clock leaf
+# Stitched by location, links joined flops of far leaves, and hold repair
+# gave most of them a cell. Along the built tree most links join flops of
+# one leaf. Each chain keeps its partition part and its lockup latch, and
+# takes the segment that starts nearest the latch's partition pin.
+set core_order [clock_tree_order [port_net clk]]
+set axil_order [clock_tree_order [port_net axil_clk]]
+set chain_count 16
+set total [llength $core_order]
+set segments {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend segments [lrange $core_order [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
+}
+set old_nets {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set lockup [$block findInst scan_lockup_$chain]
+  set pin_location [[lindex [lmap iterm [[[$lockup findITerm D] getNet] getITerms] \
+    {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getAvgXY]
+  lassign $pin_location found pin_x pin_y
+  set nearest ""
+  foreach index [lsearch -all -not -exact $segments {}] {
+    lassign [[lindex $segments $index 0] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+  }
+  set segment [lindex $segments $nearest]
+  lset segments $nearest {}
+  $lockup setLocation {*}[[lindex $segment 0] getLocation]
+  set previous [link_scan_segment [pin_net $lockup Q] $segment old_nets]
+
+  # The axil_clk flops close their chain behind a lockup latch of the core clock
+  set axil_lockup [$block findInst scan_lockup_axil_$chain]
+  if {$axil_lockup ne "NULL"} {
+    set input [$axil_lockup findITerm D]
+    if {[$input getNet] ne $previous} {
+      lappend old_nets [$input getNet]
+      $input disconnect
+      $input connect $previous
+    }
+    $axil_lockup setLocation {*}[[lindex $segment end] getLocation]
+    set previous [link_scan_segment [pin_net $axil_lockup Q] $axil_order old_nets]
+  }
+
+  # Move scan_out to the new end of the chain
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  if {[$bterm getNet] ne $previous} {
+    lappend old_nets [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $previous
+  }
+  puts "scan: chain $chain takes [llength $segment] top flops in tree order[expr {$axil_lockup ne "NULL" ? " and [llength $axil_order] axil_clk flops" : ""}]"
+}
+remove_unloaded_buffers $old_nets
+detailed_placement
+estimate_parasitics -placement
+
 # Count port budgets from the mean clock arrival of the built trees
 read_constraints
 bar_cells
@@ -303,14 +366,15 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Repair setup at SS and hold at SS and FF
-# The hold margin stays small because the timing already aims at sign-off,
-# which counts what switching neighbours take from hold. Every input port
-# has a hold budget of zero from the mean clock arrival, so its capture
-# register needs a few hold cells, and the buffer limit is raised for them.
+# Repair setup at SS, and hold at SS and FF only where it misses by more
+# than 10 ps. With both corners loaded the input ports count from one
+# register near both means, which stood 11 ps before the mean at FF, and
+# the placement estimate put operand stage 1 another 8 ps later than the
+# routed wires do, so hold cells set here on near misses stayed after
+# routing with 15 to 30 ps to spare. The global route stage takes them.
 repair_design_with_scan
 repair_timing -setup -setup_margin 10
-repair_hold -hold_margin 3 -max_buffer_percent 40
+repair_hold -hold_margin -10 -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/5_cts_placement.rpt

@@ -117,3 +117,16 @@ proc connect_supplies {} {
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
 }
+
+# Repair hold with the kit's hold buffers too, which the platform bars with
+# its other small cells. With them the tree stage needed 3,225 hold cells
+# instead of 6,178. They are barred again at once, because other repairs
+# took them as slow slew buffers.
+proc repair_hold {args} {
+  set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+  unset_dont_use $hold_cells
+  set ::hold_repair_options {}
+  run_hook hold_repair_options
+  repair_timing -hold {*}$args {*}$::hold_repair_options
+  set_dont_use $hold_cells
+}

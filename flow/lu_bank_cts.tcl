@@ -3,6 +3,7 @@
 source flow/common_setup.tcl
 source flow/common_checks.tcl
 source flow/common_reports.tcl
+source flow/common_scan.tcl
 source flow/lu_bank_reports.tcl
 load_stage 4_detail_place
 
@@ -176,17 +177,27 @@ foreach iterm [lsort -dictionary -index 0 [lmap iterm $sram_pins {list [[$iterm 
 connect_supplies
 detailed_placement
 
+# Order the chains by clock leaf
+# Stitched by location, links joined flops of far leaves, and hold repair
+# gave them cells. Along the built tree most links join flops of one leaf.
+link_scan_chains [clock_tree_order [port_net clk]] 4 BUFx2_ASAP7_75t_R 1
+detailed_placement
+
 # Count port budgets from the mean clock arrival of the built tree
 read_constraints
 bar_cells
 set_propagated_clock [all_clocks]
 set_clock_wire
 
-# Repair setup at SS and hold at both corners, with a hold margin for the
-# flat run, where hold inside the partition reads a few ps worse
+# Repair setup at SS, and hold at both corners only where it misses by
+# more than 10 ps. The placement estimate puts the SRAM clock wires and the
+# chain ends far off their routed delays, and hold cells set on it stayed
+# after routing with 30 to 100 ps to spare. The global route stage, whose
+# wires come close to the routed ones, takes the smaller misses.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup_margin 5 -hold_margin 5
+repair_timing -setup -setup_margin 5
+repair_hold -hold_margin -10
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/5_cts_placement.rpt

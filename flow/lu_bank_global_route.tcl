@@ -31,7 +31,8 @@ set_wire_rc -clock -layer M5
 # Repair on the routed estimates, then route the changed nets again
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup_margin 5 -hold_margin 5
+repair_timing -setup -setup_margin 5
+repair_hold -hold_margin 5
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/6_global_route_placement.rpt
 global_route -verbose -congestion_report_file $report_dir/6_global_route_congestion.rpt
