@@ -19,12 +19,17 @@ read_liberty $bank_lib
 
 # Time the tile from a copy of its constraints without the port drivers,
 # which the timing model would otherwise count into every arc
+# The bounds on the reset and scan ports (set_max_delay) are left out too.
+# The model writes ordinary setup arcs for those ports with or without
+# them, and the tables below must time them as ordinary paths as well.
 set channel [open $::env(SDC_FILE)]
 set lines [split [read $channel] "\n"]
 close $channel
+set lines [lsearch -all -inline -not -glob $lines "set_driving_cell *"]
+set lines [lsearch -all -inline -not -glob $lines "set_max_delay *get_ports*"]
 set sdc_file $abstract_dir/aksu_luf_$corner.sdc
 set channel [open $sdc_file w]
-puts $channel [join [lsearch -all -inline -not -glob $lines "set_driving_cell *"] "\n"]
+puts $channel [join $lines "\n"]
 close $channel
 set ::env(SDC_FILE) $sdc_file
 
@@ -124,6 +129,23 @@ foreach line $lines {
   }
   lappend shifted $line
 }
+# Time the late clock-to-output and the setup of each clock at every index
+# point, as the layout session reads them, since the model writes them
+# from the cells' tables alone
+# Both clocks are cleared first, so that neither clock's budgets stand
+# while the other is timed. An estimated stage keeps the model's tables.
+if {$stage in {7_detail_route 8_final}} {
+  source flow/view_tables.tcl
+  foreach clock_pin {clk axil_clk} {
+    ::boundary::clear [::boundary::port_clock $clock_pin] $clock_pin
+  }
+  foreach clock_pin {clk axil_clk} {
+    set shifted [::view_tables::characterize $shifted $clock_pin $::env(VIEW_LATE_DERATE) $abstract_dir/aksu_luf_$corner.spef]
+  }
+} else {
+  puts "abstract: $stage keeps the late clock-to-output and setup tables of the model"
+}
+
 set channel [open $view w]
 puts -nonewline $channel [join $shifted "\n"]
 close $channel

@@ -17,18 +17,19 @@ $(abspath $(BUILD))/%:
 # Abstract of the tile
 # Each corner is written in a session of its own, with the partition's view
 # of that corner, because with several corners loaded every view takes the
-# slow delays.
+# slow delays. The extracted wires of each corner come with its view.
 AKSU_LUF_ABSTRACT_ENV := LEVEL=aksu_luf BUILD_DIR=$(AKSU_LUF) FLOW_THREADS=$(THREADS) FLOW_VTS='RVT LVT' \
   SDC_FILE=$(AKSU_LUF_SDC) MACRO_LEFS='$(AKSU_LUF_MACRO_LEFS)' MACRO_LIBS='$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib' \
-  ABSTRACT_STAGE=$(HANDOFF_STAGE)
+  ABSTRACT_STAGE=$(HANDOFF_STAGE) VIEW_LATE_DERATE=$(VIEW_LATE_DERATE)
 
 # $(call aksu_luf_view,CORNER,PARTITION_VIEW,MORE_TARGETS)
 define aksu_luf_view
-$(AKSU_LUF)/abstract/aksu_luf_$(1).lib $(3) &: $(abspath $(AKSU_LUF)/$(HANDOFF_STAGE).odb $(LU_BANK_ABSTRACT_LEF) $(2)) \
-    flow/aksu_luf_abstract.tcl $(AKSU_LUF_FLOW)
+$(AKSU_LUF)/abstract/aksu_luf_$(1).lib $(AKSU_LUF)/abstract/aksu_luf_$(1).spef $(3) &: \
+    $(abspath $(AKSU_LUF)/$(HANDOFF_STAGE).odb $(LU_BANK_ABSTRACT_LEF) $(2)) \
+    flow/aksu_luf_abstract.tcl flow/view_tables.tcl flow/boundary_timing.tcl $(AKSU_LUF_FLOW)
 	@echo "make: $(1) timing view of aksu_luf"
 	@mkdir -p $(AKSU_LUF)/logs
-	@rm -f $(AKSU_LUF)/abstract/aksu_luf_$(1).lib $(3)
+	@rm -f $(AKSU_LUF)/abstract/aksu_luf_$(1).lib $(AKSU_LUF)/abstract/aksu_luf_$(1).spef $(3)
 	$(AKSU_LUF_ABSTRACT_ENV) FLOW_CORNERS=$(1) BANK_LIBS=$(2) $(call layout,flow/aksu_luf_abstract.tcl) 2>&1 | tee $(AKSU_LUF)/logs/abstract_$(1).log
 endef
 $(eval $(call aksu_luf_view,SS,$(LU_BANK_SLOW_LIB),$(AKSU_LUF)/abstract/aksu_luf.lef))

@@ -65,9 +65,9 @@ view_lib_lu_bank = $(VIEW_LIB_DIR)/lu_bank_$(1).lib
 view_lib_aksu_luf = $(TILE_VIEW_LIB_DIR)/aksu_luf_$(1).lib
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_part,lu_bank,$(corner),$(VIEW_DB),$(call view_spef_lu_bank,$(corner)),$(call view_lib_lu_bank,$(corner)),$(call view_spef_lu_bank,$(corner)) $(LU_BANK_FLOW))))
 
-# The tile's SPEF comes with its view, and make builds the view where it
-# is missing. The partition's view is taken as it is.
-$(foreach corner,$(TILE_VIEW_CORNERS),$(eval $(call view_part,aksu_luf,$(corner),$(TILE_VIEW_DB),$(call view_spef_aksu_luf,$(corner)),$(call view_lib_aksu_luf,$(corner)),$(call view_lib_aksu_luf,$(corner)) $(abspath $(TILE_BANK_VIEW_$(corner))) $(AKSU_LUF_FLOW))))
+# The tile's SPEF comes with its view, and make builds both where they
+# are missing. The partition's view is taken as it is.
+$(foreach corner,$(TILE_VIEW_CORNERS),$(eval $(call view_part,aksu_luf,$(corner),$(TILE_VIEW_DB),$(call view_spef_aksu_luf,$(corner)),$(call view_lib_aksu_luf,$(corner)),$(call view_spef_aksu_luf,$(corner)) $(call view_lib_aksu_luf,$(corner)) $(abspath $(TILE_BANK_VIEW_$(corner))) $(AKSU_LUF_FLOW))))
 
 # Run every part, also after one has failed, and fail at the end if any
 # failed or could not run
