@@ -34,7 +34,7 @@ VIEW_ENV_aksu_luf = LEVEL=aksu_luf FLOW_THREADS=$(THREADS) FLOW_VTS='RVT LVT' SD
   MACRO_LEFS='$(AKSU_LUF_MACRO_LEFS)' MACRO_LIBS='$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TILE_BANK_VIEW_$(1))' \
   VIEW_CLOCKS='clk axil_clk' $(VIEW_POINTS)
 
-# Port groups of the report; the tile's ports are grouped by bus
+# Port groups of the report, by bus name at the tile
 VIEW_GROUPS_lu_bank :=
 VIEW_GROUPS_aksu_luf := --groups ''
 

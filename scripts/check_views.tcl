@@ -37,14 +37,12 @@ set channel [open $::env(SDC_FILE)]
 set lines [split [read $channel] "\n"]
 close $channel
 set kept {}
-set dropped 0
 foreach line $lines {
   if {[string match "set_driving_cell *" $line]} {
     continue
   }
   if {[string match "set_max_delay *get_ports*" $line]} {
     puts "views: leaving out '$line'"
-    incr dropped
     continue
   }
   lappend kept $line
