@@ -308,15 +308,11 @@ File                     Made from                                   Use
                                                                      file
 =======================  ==========================================  ==========================================
 
-The partition's views take their late clock-to-output and their setup from
-the extracted partition, timed at every index point of those tables, and
+The views of both levels take their late clock-to-output and their setup
+from the extracted layout, timed at every index point of those tables, and
 their early arcs, hold and clock tree path from the timing model. ``make
-check-views`` compares the SS and FF views with the extracted partition,
-and passes in the closing run within 2.2 ps (record 013). The TT view is
-written the same way but not checked. The tile's own views are written by
-the timing model alone; on the partition that left the late
-clock-to-output up to 14 ps and the setup of a few inputs up to 10 ps off
-at SS, and no check compares the tile's views with its layout.
+check-views`` compares every view with the extracted layout of its level
+(see View check below).
 
 The netlists are the ones that the sign-off runs wrote, not the flow's
 ``8_final.v``. They leave out the fillers and other cells without signal
@@ -337,8 +333,17 @@ Tile views
 The tile's Liberty views are written from a copy of the functional
 constraints without ``set_driving_cell``, because the timing model would
 otherwise count the port driver into every arc. They therefore hold
-functional mode only, with ``scan_en`` and ``test_mode`` low. The LEF comes
-from the SS session. No TT view of the tile is made.
+functional mode only, with ``scan_en`` and ``test_mode`` low. The copy also
+leaves out the ``set_max_delay`` bounds of the reset and scan ports, so
+that the tables below time those ports as ordinary paths of their clock;
+the model writes the same view with or without them. The LEF comes from
+the SS session. No TT view of the tile is made.
+
+After the model, the session times the extracted tile at every index point
+of the late clock-to-output and setup tables of ``clk`` and then of
+``axil_clk``, as the partition's abstract does, with the budgets of both
+clocks cleared. This takes about 30 s a corner on four threads. A stage
+that is not routed in detail keeps the model's tables.
 
 To try the tile's views before the top is routed, you can name an earlier
 stage, for example ``make abstract-aksu_luf HANDOFF_STAGE=6_global_route``.
@@ -352,6 +357,124 @@ registers are left out of the mean, as they are for the port budgets. The
 early tables already give about the earliest register's latency and are not
 moved. Each session reports the latencies and the move in
 ``build/aksu_luf/reports/abstract_latency_<corner>.rpt``.
+
+View check
+~~~~~~~~~~
+
+``make check-views`` times each level's routed database at its boundary,
+one corner a session, and compares the figures with that corner's view:
+the partition at SS, TT and FF, and the tile at SS and FF. It runs every
+part and fails at the end if any part failed or could not run. You can
+also run one level (``make check-views-lu_bank``, ``make
+check-views-aksu_luf``) or one part (``make check-views-aksu_luf-FF``). If
+a tile view or its SPEF is missing, the target builds it first as
+``make abstract-aksu_luf`` does. You can point the tile's check at other
+views with ``TILE_VIEW_LIB_DIR``, ``TILE_VIEW_SPEF_DIR`` and
+``TILE_VIEW_DB``.
+
+The tile is timed as its abstract times it: ``8_final`` with the
+partitions timed by the partition's view of the same corner and the top's
+wires from the SPEF that the abstract extracted. Both clock pins take the
+same slew at once. Every input is timed from the edge at zero of each
+clock in turn, and its setup and hold are read at the registers of that
+clock. The ``set_max_delay`` bounds of the reset and scan ports are left
+out, as in the abstract. Points, derates and tolerances are those of the
+partition check (Partition views against the extracted partition, section
+Views written from the timed layout): clock slews of 0, 40 and 80 ps, data
+slews of 0 and 40 ps, loads of 0, 10 and 20 fF on top of each output pin's
+own capacitance, and 3 ps or 2%, whichever is larger. The clock tree path
+max is compared with the mean latency of the clock's registers in the tile
+and the min with the earliest of them, both midway between early and late.
+The partitions' registers are left out, as in the abstract. At SS the
+earliest of them comes about 6 ps after the tile's own.
+
+============================  ===========================================
+Figure in the view            Compared
+============================  ===========================================
+clock-to-output early, late   yes, rise and fall, against each clock
+setup, hold                   yes, rise and fall, against each clock
+clock tree path max, min      yes, mean of the rise and fall tables
+output transitions            no
+pin capacitance and limits    no
+pulse width, minimum period   no
+``same_signal``, area         no
+============================  ===========================================
+
+The check prints a ``compared`` line for each kind of table it compares and
+an ``unchecked`` line for every other table, pin attribute and cell
+attribute of the view, with their counts. A port that has neither an arc
+in the view nor a path in the layout is listed (``scan_en``, ``test_mode``
+and the AXI4-Lite write data and address bits that the register file does
+not use).
+
+The figures below are the spread of view less layout, in ps, from ``make
+check-views THREADS=4`` on the release 1.0 databases, with the tile's
+views as the model wrote them and as commit f6ebfb4 writes them. They
+rest on the abstract SRAM models and are estimates. Each corner of the
+tile took 10 to 14 s, and the five parts 25 to 50 s on a shared machine.
+
+=========================  ================  ================  ================  ================
+Figure                     SS, model         SS, f6ebfb4       FF, model         FF, f6ebfb4
+=========================  ================  ================  ================  ================
+clock-to-output early      +0.20 to +3.64    +0.20 to +3.64    -0.84 to +1.97    -0.84 to +1.97
+clock-to-output late       -37.03 to +46.48  -9.78 to +11.06   -22.98 to +23.54  -6.90 to +3.72
+setup                      -15.24 to +70.04  -1.38 to +0.45    -12.73 to +33.52  -0.89 to +0.48
+hold, ``clk``              -0.01 to +0.01    -0.01 to +0.01    -0.01 to +0.01    -0.01 to +0.01
+hold, ``axil_clk``         -0.01 to +7.98    -0.01 to +7.98    -0.01 to +4.19    -0.01 to +4.19
+clock tree path max        -0.00 to +1.91    -0.00 to +1.91    -0.00 to +2.71    -0.00 to +2.71
+clock tree path min        -5.26 to +3.43    -5.26 to +3.43    -1.31 to +2.43    -1.31 to +2.43
+failures                   1,390             4                 1,413             3
+=========================  ================  ================  ================  ================
+
+The late clock-to-output that remains comes from reading the tables
+between index points and past them: 478 of the 716 late tables have clock
+slews of 40 and 160 ps but not 80 ps, and 234 of the 1,432
+clock-to-output groups end their loads below 20 fF on top of the pin. At
+the check's clock slews and data slews the setup tables are index points,
+so there the setup agrees by construction and tests the writing of the
+tables. It still differs by up to 1.4 ps, which points to a difference of
+timing state between the two sessions: the abstract's table procedures,
+written for one clock, time the other clock's pin as a data input, and the
+check does not.
+
+Three faults remain, and the check fails on them:
+
+- The min clock tree path of ``clk`` at SS is 198.5 ps at zero slew
+  against 203.8 ps for the earliest register (-5.3 ps, tolerance 4.1 ps).
+  The figure fits the partitions' registers as the model sees them: the
+  earliest partition clock pin's early arrival (69.9 ps) plus the
+  partition view's min clock tree path (132.8 ps) with the early derate of
+  0.95 gives 196.0 ps, against 195.3 ps in the view's rise table, and at
+  FF the same sum is 132.7 ps against 133.1 ps. Midway between early and
+  late, the partitions' registers come later than the tile's own. The
+  abstract leaves the min tables as written.
+- The rising hold of ``axil_araddr[5]``, ``axil_araddr[6]`` and
+  ``axil_awaddr[6]`` is 7.6 to 8.0 ps (SS) and 4.0 to 4.2 ps (FF) higher in
+  the view than in the layout, while their falling hold agrees within
+  0.2 ps. The layout's figure does not change when the inputs arrive up to
+  266 ps later, so timing windows are not the cause. The view asks for
+  more hold than the layout needs. The cause was not found.
+- The partition's TT view gives a min clock tree path 3.3 ps later than the
+  earliest register at 80 ps of clock slew (tolerance 3.0 ps). At 0 and
+  40 ps it is within 1.9 ps. Sign-off allows a clock pin 60 ps at TT.
+
+``make check-views-selftest`` runs the selftest of both levels. For the
+tile it writes the FF view with the SS clock-to-output arcs and the SS view
+with its max clock tree path 45 ps long, and requires these lines, which
+the real views must not give::
+
+  FAIL FF ul_valid clock-to-output late rise at clock slew 80 ps, load 0 fF:
+  view 651.8 ps, extracted 381.7 ps, difference +270.1 ps, tolerance 7.6 ps
+  FAIL FF axil_rvalid clock-to-output late rise at clock slew 80 ps, load 20 fF:
+  view 533.8 ps, extracted 316.6 ps, difference +217.2 ps, tolerance 6.3 ps
+  FAIL SS clk clock tree path max against the register mean at clock slew 80 ps:
+  view 322.4 ps, extracted 275.5 ps, difference +46.9 ps, tolerance 5.5 ps
+  FAIL SS axil_clk clock tree path max against the register mean at clock slew 80 ps:
+  view 256.8 ps, extracted 210.1 ps, difference +46.7 ps, tolerance 4.2 ps
+
+Not checked: the pin capacitances, transitions and limits of either level,
+index points other than the check's, loads above 20 fF, and sign-off's own
+timing of the extracted layouts.
 
 Constraints
 ~~~~~~~~~~~
