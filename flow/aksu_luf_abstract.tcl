@@ -58,89 +58,50 @@ if {$corner eq "SS"} {
 set view $abstract_dir/aksu_luf_$corner.lib
 write_timing_model -library_name aksu_luf_$corner $view
 
-# Give each clock pin the mean latency of its clock's registers
-# The timing model writes the latest register's late latency as the clock
-# tree path, which an integrator's tree builder would balance against. The
-# max tables of each pin are moved so that at zero input slew they give the
-# mean register latency, and their slope is kept. The min tables already
-# give the earliest register and stay as written. The mean counts the
-# tile's own registers and not the partitions', as the port budgets do.
 set channel [open $view]
 set lines [split [read $channel] "\n"]
 close $channel
 
-# Collect the first entry of each clock pin's late tree path tables
-set pin ""
-set tree_path ""
-set view_max {}
-foreach line $lines {
-  if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
-    set tree_path ""
-  } elseif {[regexp {^\s*(timing|bus)\s*\(} $line -> group]} {
-    set tree_path ""
-    if {$group eq "bus"} {
-      set pin ""
-    }
-  } elseif {[regexp {timing_type : (min|max)_clock_tree_path} $line -> tree_path]} {
-  } elseif {$tree_path eq "max" && [regexp {^\s*values\("([^",]*)} $line -> first]} {
-    dict lappend view_max $pin $first
-  }
-}
-
-# Work out the move of each clock pin
-set clock_pins {clk core_clk axil_clk axil_clk}
-set shifts {}
+# Report the register latencies of each clock, the partitions' left out
 set report {}
-foreach {clock_pin clock} $clock_pins {
-  if {![dict exists $view_max $clock_pin] || [llength [dict get $view_max $clock_pin]] != 2} {
-    error "abstract: $clock_pin has no rise and fall late clock tree path tables in the view"
-  }
-  set view_latency [expr {([lindex [dict get $view_max $clock_pin] 0] + [lindex [dict get $view_max $clock_pin] 1]) / 2.0}]
+foreach {clock_pin clock} {clk core_clk axil_clk axil_clk} {
   set latencies [lindex [::clock_arrival::sinks $clock] 1]
-  set register_mean [::clock_arrival::mean $latencies]
   set sorted [lsort -real [dict values $latencies]]
-  set shift [expr {$register_mean - $view_latency}]
-  dict set shifts $clock_pin $shift
   lappend report [format "corner %s %s (%s) registers %d latency min %.1f mean %.1f max %.1f ps" \
-    $corner $clock $clock_pin [llength $sorted] [lindex $sorted 0] $register_mean [lindex $sorted end]]
-  lappend report [format "corner %s %s view clock tree path %.1f ps as written, %.1f ps after a shift of %+.1f ps" \
-    $corner $clock $view_latency [expr {$view_latency + $shift}] $shift]
-  puts [format "abstract: %s %s clock tree path %.1f ps, moved by %+.1f ps to the registers' mean of %.1f ps" \
-    $corner $clock_pin $view_latency $shift $register_mean]
+    $corner $clock $clock_pin [llength $sorted] [lindex $sorted 0] [::clock_arrival::mean $latencies] [lindex $sorted end]]
 }
 
-# Rewrite the late tree path tables of the clock pins
-set pin ""
-set tree_path ""
-set shifted {}
-foreach line $lines {
-  if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
-    set tree_path ""
-  } elseif {[regexp {^\s*(timing|bus)\s*\(} $line -> group]} {
-    set tree_path ""
-    if {$group eq "bus"} {
-      set pin ""
-    }
-  } elseif {[regexp {timing_type : (min|max)_clock_tree_path} $line -> tree_path]} {
-  } elseif {$tree_path eq "max" && [dict exists $shifts $pin] && [regexp {^(\s*values\(")([^"]*)("\).*)$} $line -> head numbers tail]} {
-    set shift [dict get $shifts $pin]
-    set numbers [join [lmap value [split $numbers ,] {format %.2f [expr {$value + $shift}]}] ,]
-    set line "$head$numbers$tail"
-  }
-  lappend shifted $line
+# Give each clock pin its registers' latency at every clock slew
+# The model writes the latest register's late latency as the max clock tree
+# path, which an integrator's tree builder would balance against, and the
+# earliest register's early latency as the min. The max tables are moved to
+# the mean latency of the clock's registers, the min tables to the earliest
+# of them, both midway between early and late. The min needs the move as
+# much as the max: crosstalk hastens the early edges of the tile's clock
+# nets, so the model's min of clk lay 5.3 ps (SS) before the earliest
+# register. The mean and the earliest count the tile's own registers and
+# not the partitions', as the port budgets do. The partitions' earliest
+# registers come some 6 ps (SS) after the tile's own.
+source flow/view_tables.tcl
+if {$stage in {7_detail_route 8_final}} {
+  set spef $abstract_dir/aksu_luf_$corner.spef
+} else {
+  set spef ""
 }
+foreach clock_pin {clk axil_clk} {
+  ::boundary::clear [::boundary::port_clock $clock_pin] $clock_pin
+}
+lassign [::view_tables::clock_tree_paths $lines {clk axil_clk} $spef] shifted tree_report
+lappend report {*}$tree_report
+
 # Time the late clock-to-output and the setup of each clock at every index
 # point, as the layout session reads them, since the model writes them
 # from the cells' tables alone
 # Both clocks are cleared first, so that neither clock's budgets stand
 # while the other is timed. An estimated stage keeps the model's tables.
 if {$stage in {7_detail_route 8_final}} {
-  source flow/view_tables.tcl
   foreach clock_pin {clk axil_clk} {
-    ::boundary::clear [::boundary::port_clock $clock_pin] $clock_pin
-  }
-  foreach clock_pin {clk axil_clk} {
-    set shifted [::view_tables::characterize $shifted $clock_pin $::env(VIEW_LATE_DERATE) $abstract_dir/aksu_luf_$corner.spef]
+    set shifted [::view_tables::characterize $shifted $clock_pin $::env(VIEW_LATE_DERATE) $spef]
   }
 } else {
   puts "abstract: $stage keeps the late clock-to-output and setup tables of the model"

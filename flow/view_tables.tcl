@@ -237,3 +237,153 @@ proc ::view_tables::characterize {lines clock_port late_derate spef} {
   }
   return $written
 }
+
+# Find the clock tree path tables of the clock pins: a dict of pin, side
+# (min or max) and table (cell_rise or cell_fall) to {template first last}
+proc ::view_tables::find_tree_paths {lines clock_ports} {
+  set tables [dict create]
+  set pin ""
+  set side ""
+  set open ""
+  set number 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set side ""
+    } elseif {[regexp {^\s*bus\(} $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set side ""
+    } elseif {[regexp {^\s*timing_type\s*:\s*(min|max)_clock_tree_path\s*;} $line -> side]} {
+    } elseif {$side ne "" && $pin in $clock_ports && [regexp {^\s*(cell_rise|cell_fall)\((\w+)\)\s*\{} $line -> table template]} {
+      set open [list $pin $side $table $template]
+      set first [expr {$number + 1}]
+    } elseif {$open ne "" && [string first "\");" $line] >= 0} {
+      dict set tables {*}[lrange $open 0 2] [list [lindex $open 3] $first $number]
+      set open ""
+    }
+    incr number
+  }
+  return $tables
+}
+
+# Read the numbers of a table's values lines
+proc ::view_tables::table_values {lines} {
+  set values {}
+  foreach {- row} [regexp -all -inline {"([^"]*)"} [join $lines]] {
+    lappend values {*}[split $row ,]
+  }
+  return $values
+}
+
+# Move the clock tree path tables of each clock pin onto the registers'
+# latency at every index point, and give back the text and a report
+# The model writes each edge's earliest early or latest late arrival with
+# the derate divided out, and the top's tree script and the view check read
+# the mean of the rise and fall tables as the latency of the registers'
+# rising edge, midway between early and late. A move at zero slew alone
+# leaves the mean to climb with the pin's slew as the two edges do, and the
+# falling edge climbs faster: 20 ps against 15 ps from 0 to 80 ps at TT in
+# the partition. Both tables of a pair are therefore moved by the same
+# amount at each slew of the index, so that their mean gives the earliest
+# register (min) or the mean of the registers (max) there, and their
+# difference stays as written.
+proc ::view_tables::clock_tree_paths {lines clock_ports spef} {
+  set ::boundary::spef $spef
+  set templates [templates $lines]
+  set tables [find_tree_paths $lines $clock_ports]
+  set slews {}
+  dict for {pin sides} $tables {
+    dict for {side pair} $sides {
+      if {[lsort [dict keys $pair]] ne {cell_fall cell_rise}} {
+        error "view tables: $pin $side clock tree path lacks a rise or a fall table"
+      }
+      set indexes {}
+      dict for {table entry} $pair {
+        set template [lindex $entry 0]
+        if {![dict exists $templates $template variable_1] || [dict get $templates $template variable_1] ne "input_net_transition"
+            || [dict exists $templates $template variable_2]} {
+          error "view tables: $pin $side clock tree path is not indexed by the input slew alone"
+        }
+        lappend indexes [dict get $templates $template index_1]
+      }
+      if {[lindex $indexes 0] ne [lindex $indexes 1]} {
+        error "view tables: $pin $side clock tree path has rise and fall tables on different slews"
+      }
+      set slews [merge $slews [lindex $indexes 0]]
+    }
+  }
+  foreach clock_port $clock_ports {
+    if {![dict exists $tables $clock_port min] || ![dict exists $tables $clock_port max]} {
+      error "view tables: $clock_port has no min and max clock tree path tables"
+    }
+  }
+
+  # Read the register latencies at each slew, every clock pin at once
+  # A stage without extracted wires has no parasitics to read again, and is
+  # only timed anew.
+  set figures [dict create]
+  foreach slew $slews {
+    set_input_transition $slew [get_ports $clock_ports]
+    if {$spef eq ""} {
+      report_checks -path_delay min_max -format end -group_path_count 1 > /dev/null
+    } else {
+      ::boundary::settle
+    }
+    foreach clock_port $clock_ports {
+      set latencies [lindex [::clock_arrival::sinks [get_name [::boundary::port_clock $clock_port]]] 1]
+      if {![dict size $latencies]} {
+        error "view tables: no register latencies behind $clock_port"
+      }
+      dict set figures $clock_port min $slew [tcl::mathfunc::min {*}[dict values $latencies]]
+      dict set figures $clock_port max $slew [::clock_arrival::mean $latencies]
+    }
+  }
+  set_input_transition 0 [get_ports $clock_ports]
+  puts "view tables: timed the clock tree paths of $clock_ports at [llength $slews] clock slews"
+
+  # Move each pair and write it in
+  set replaced [dict create]
+  set report {}
+  dict for {pin sides} $tables {
+    dict for {side pair} $sides {
+      lassign [dict get $pair cell_rise] template rise_first rise_last
+      lassign [dict get $pair cell_fall] - fall_first fall_last
+      set rise [table_values [lrange $lines $rise_first $rise_last]]
+      set fall [table_values [lrange $lines $fall_first $fall_last]]
+      set index [dict get $templates $template index_1]
+      if {[llength $rise] != [llength $index] || [llength $fall] != [llength $index]} {
+        error "view tables: $pin $side clock tree path has [llength $rise] and [llength $fall] values on [llength $index] slews"
+      }
+      set moved_rise {}
+      set moved_fall {}
+      set moves {}
+      foreach slew $index rise_value $rise fall_value $fall {
+        set move [expr {[dict get $figures $pin $side $slew] - ($rise_value + $fall_value) / 2.0}]
+        lappend moved_rise [format %.2f [expr {$rise_value + $move}]]
+        lappend moved_fall [format %.2f [expr {$fall_value + $move}]]
+        lappend moves [format %+.1f $move]
+      }
+      dict set replaced $rise_first [list $rise_last " values(\"[join $moved_rise ,]\");"]
+      dict set replaced $fall_first [list $fall_last " values(\"[join $moved_fall ,]\");"]
+      lappend report [format "%s %s clock tree path at slews %s ps: registers %s ps, moved by %s ps" $pin $side \
+        [join $index /] [join [lmap slew $index {format %.1f [dict get $figures $pin $side $slew]}] /] [join $moves /]]
+    }
+  }
+  set written {}
+  set number 0
+  set skip -1
+  foreach line $lines {
+    if {[dict exists $replaced $number]} {
+      lassign [dict get $replaced $number] skip text
+      lappend written $text
+    }
+    if {$number > $skip} {
+      lappend written $line
+    }
+    incr number
+  }
+  foreach line $report {
+    puts "view tables: $line"
+  }
+  return [list $written $report]
+}
