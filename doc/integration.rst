@@ -310,9 +310,10 @@ File                     Made from                                   Use
 
 The views of both levels take their late clock-to-output and their setup
 from the extracted layout, timed at every index point of those tables, and
-their early arcs, hold and clock tree path from the timing model. ``make
-check-views`` compares every view with the extracted layout of its level
-(see View check below).
+their early arcs and hold from the timing model. Their clock tree paths
+are the model's, moved onto the registers' latency in the layout at every
+clock slew of the tables. ``make check-views`` compares every view with the
+extracted layout of its level (see View check below).
 
 The netlists are the ones that the sign-off runs wrote, not the flow's
 ``8_final.v``. They leave out the fillers and other cells without signal
@@ -349,14 +350,18 @@ To try the tile's views before the top is routed, you can name an earlier
 stage, for example ``make abstract-aksu_luf HANDOFF_STAGE=6_global_route``.
 Its wires are then estimated from the global route instead of extracted.
 
-The timing model writes the latest register's latency as the late clock
-tree path of each clock pin. The late tables of ``clk`` and of ``axil_clk``
-are moved so that at zero input slew they give the mean latency of that
-clock's registers in the tile, with their slope kept. The partitions'
-registers are left out of the mean, as they are for the port budgets. The
-early tables already give about the earliest register's latency and are not
-moved. Each session reports the latencies and the move in
-``build/aksu_luf/reports/abstract_latency_<corner>.rpt``.
+The timing model writes the latest register's late latency as the max
+clock tree path of each clock pin and the earliest register's early
+latency as the min, with the derate divided out of each. The session then
+times the tile at every clock slew of these tables, with both clock pins at
+that slew, and moves the rise and fall tables of each pair by the same
+amount, so that their mean gives the mean latency of that clock's registers
+(max) or the earliest of them (min), midway between early and late. This
+is how the top's tree script and the view check read a clock tree path.
+The partitions' registers are left out, as they are for the port budgets.
+Each session reports the latencies and the moves in
+``build/aksu_luf/reports/abstract_latency_<corner>.rpt``. The partition's
+abstract moves its own tables in the same way.
 
 View check
 ~~~~~~~~~~
@@ -385,8 +390,10 @@ slews of 0 and 40 ps, loads of 0, 10 and 20 fF on top of each output pin's
 own capacitance, and 3 ps or 2%, whichever is larger. The clock tree path
 max is compared with the mean latency of the clock's registers in the tile
 and the min with the earliest of them, both midway between early and late.
-The partitions' registers are left out, as in the abstract. At SS the
-earliest of them comes about 6 ps after the tile's own.
+The partitions' registers are left out, as in the abstract. At SS and zero
+slew the earliest of them comes about 7 ps after the tile's own (210.5 ps
+against 203.8 ps), reckoned from the partition pin's arrival and the
+partition view's min.
 
 ============================  ===========================================
 Figure in the view            Compared
@@ -437,26 +444,60 @@ timing state between the two sessions: the abstract's table procedures,
 written for one clock, time the other clock's pin as a data input, and the
 check does not.
 
-Three faults remain, and the check fails on them:
+Commit 02f7d74 moves the clock tree path tables of both levels at every
+clock slew of the index. The table gives the largest difference, view less
+layout, of the clock tree paths before and after, from ``make check-views
+THREADS=4`` on the release 1.0 databases, with the partition's views
+rewritten by its abstract (about 16 s a corner) and the tile's by ``make
+abstract-aksu_luf``. Every other table of every view came out as before.
 
-- The min clock tree path of ``clk`` at SS is 198.5 ps at zero slew
-  against 203.8 ps for the earliest register (-5.3 ps, tolerance 4.1 ps).
-  The figure fits the partitions' registers as the model sees them: the
-  earliest partition clock pin's early arrival (69.9 ps) plus the
-  partition view's min clock tree path (132.8 ps) with the early derate of
-  0.95 gives 196.0 ps, against 195.3 ps in the view's rise table, and at
-  FF the same sum is 132.7 ps against 133.1 ps. Midway between early and
-  late, the partitions' registers come later than the tile's own. The
-  abstract leaves the min tables as written.
-- The rising hold of ``axil_araddr[5]``, ``axil_araddr[6]`` and
-  ``axil_awaddr[6]`` is 7.6 to 8.0 ps (SS) and 4.0 to 4.2 ps (FF) higher in
-  the view than in the layout, while their falling hold agrees within
-  0.2 ps. The layout's figure does not change when the inputs arrive up to
-  266 ps later, so timing windows are not the cause. The view asks for
-  more hold than the layout needs. The cause was not found.
-- The partition's TT view gives a min clock tree path 3.3 ps later than the
-  earliest register at 80 ps of clock slew (tolerance 3.0 ps). At 0 and
-  40 ps it is within 1.9 ps. Sign-off allows a clock pin 60 ps at TT.
+=========================  ==============  ==============  ==============
+Clock tree path            before          after           failures after
+=========================  ==============  ==============  ==============
+``lu_bank`` SS, max / min  +1.29 / +0.86   0.00 / +0.01    0
+``lu_bank`` TT, max / min  +1.96 / +3.30   0.00 / 0.00     0
+``lu_bank`` FF, max / min  +2.15 / +2.14   0.00 / 0.00     0
+tile SS, max / min         +1.91 / -5.26   0.00 / 0.00     3 (hold)
+tile FF, max / min         +2.71 / +2.43   +0.01 / 0.00    3 (hold)
+=========================  ==============  ==============  ==============
+
+The moves had two causes. The model writes each edge's earliest early
+arrival with the early derate divided out, and crosstalk hastens the early
+edges of the tile's clock nets, so the min of ``clk`` lay 5.3 ps (SS)
+before the earliest register midway between early and late. The earlier
+tile view's figure of 198.5 ps is the early arrival of
+``u_opnd.stage1[157]`` (185.5 ps) over 0.95, not a partition register.
+Nor are a view's tables derated at the next level: with a partition view
+alone in a top, the clock latency and the written model give its tables
+unchanged, with or without derates. The partition's TT min drifted because
+its fall table climbs 19.7 ps from 0 to 80 ps of clock slew against 14.9 ps
+for the registers' rising edge, so a move at zero slew alone could not hold
+the mean of rise and fall on the registers.
+
+At the check's slews, which are index points, the clock tree paths now
+agree by construction, and the check tests the writing of the tables there,
+as for the setup. The partition's SS and FF views change by the moves
+alone. From 0 to 80 ps of clock slew the min moves by +0.8 to -0.9 ps (SS)
+and +0.8 to -2.1 ps (FF), and the max by 0 to -1.3 ps (SS) and 0 to
+-2.2 ps (FF). At the last index point (314 ps) the moves reach -6.1 ps
+(SS) and -10.7 ps (FF). The max at zero slew, which the top's tree script
+reads, is unchanged. The rise and fall tables keep the model's difference,
+so the rise table of a min can fall at large slews (the tile's FF
+``axil_clk`` from 119.7 ps at 80 ps to 116.9 ps at 284 ps).
+
+One fault remains, and the check fails on it at both corners of the tile.
+The rising hold of ``axil_araddr[5]``, ``axil_araddr[6]`` and
+``axil_awaddr[6]`` is 7.6 to 8.0 ps (SS) and 4.0 to 4.2 ps (FF) higher in
+the view than in the layout, while their falling hold agrees within
+0.2 ps. At SS the layout's rising hold of ``axil_araddr[6]`` is 131.7 ps,
+at ``u_regfile.ar_word[4]``, the only register that the port reaches (data
+at the D pin at 72.1 ps, clock at 216.5 ps, hold time -12.7 ps). The
+port's edge reaches that D pin by two paths, through input A2 of the AO21
+in front of it and through an AO32 into its input B (85.2 ps), and the
+view's 139.7 ps would need the data 8 ps earlier than either. The layout's
+figure does not change without the case analysis of ``scan_en`` and
+``test_mode``, and a model written in the same session again gives
+139.7 ps. The other two ports were not traced, and the cause was not found.
 
 ``make check-views-selftest`` runs the selftest of both levels. For the
 tile it writes the FF view with the SS clock-to-output arcs and the SS view
@@ -467,10 +508,16 @@ the real views must not give::
   view 651.8 ps, extracted 381.7 ps, difference +270.1 ps, tolerance 7.6 ps
   FAIL FF axil_rvalid clock-to-output late rise at clock slew 80 ps, load 20 fF:
   view 533.8 ps, extracted 316.6 ps, difference +217.2 ps, tolerance 6.3 ps
-  FAIL SS clk clock tree path max against the register mean at clock slew 80 ps:
-  view 322.4 ps, extracted 275.5 ps, difference +46.9 ps, tolerance 5.5 ps
-  FAIL SS axil_clk clock tree path max against the register mean at clock slew 80 ps:
-  view 256.8 ps, extracted 210.1 ps, difference +46.7 ps, tolerance 4.2 ps
+  FAIL SS clk clock tree path max against the register mean at clock slew 0 ps:
+  view 311.0 ps, extracted 266.0 ps, difference +45.0 ps, tolerance 5.3 ps
+  FAIL SS axil_clk clock tree path max against the register mean at clock slew 0 ps:
+  view 245.1 ps, extracted 200.1 ps, difference +45.0 ps, tolerance 4.0 ps
+
+The earlier partition TT view, checked against the same run's figures,
+fails with a line that the moved view no longer gives::
+
+  FAIL TT clk clock tree path min against the register min at clock slew 80 ps:
+  view 122.7 ps, extracted 119.4 ps, difference +3.3 ps, tolerance 3.0 ps
 
 Not checked: the pin capacitances, transitions and limits of either level,
 index points other than the check's, loads above 20 fF, and sign-off's own

@@ -81,7 +81,7 @@ foreach {clock_pin clock} {clk core_clk axil_clk axil_clk} {
 # nets, so the model's min of clk lay 5.3 ps (SS) before the earliest
 # register. The mean and the earliest count the tile's own registers and
 # not the partitions', as the port budgets do. The partitions' earliest
-# registers come some 6 ps (SS) after the tile's own.
+# registers come some 7 ps (SS) after the tile's own.
 source flow/view_tables.tcl
 if {$stage in {7_detail_route 8_final}} {
   set spef $abstract_dir/aksu_luf_$corner.spef
