@@ -94,9 +94,10 @@ foreach clock_pin {clk axil_clk} {
 lassign [::view_tables::clock_tree_paths $lines {clk axil_clk} $spef] shifted tree_report
 lappend report {*}$tree_report
 
-# Time the late clock-to-output and the setup of each clock at every index
-# point, as the layout session reads them, since the model writes them
-# from the cells' tables alone
+# Time the late clock-to-output, the setup and the hold of each clock at
+# every index point, as the layout session reads them, since the model
+# writes the late arcs from the cells' tables alone, and its hold differs
+# where one input reaches a gate by two routes
 # Both clocks are cleared first, so that neither clock's budgets stand
 # while the other is timed. An estimated stage keeps the model's tables.
 if {$stage in {7_detail_route 8_final}} {
@@ -104,7 +105,7 @@ if {$stage in {7_detail_route 8_final}} {
     set shifted [::view_tables::characterize $shifted $clock_pin $::env(VIEW_LATE_DERATE) $spef]
   }
 } else {
-  puts "abstract: $stage keeps the late clock-to-output and setup tables of the model"
+  puts "abstract: $stage keeps the late clock-to-output, setup and hold tables of the model"
 }
 
 set channel [open $view w]

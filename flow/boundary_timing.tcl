@@ -51,6 +51,22 @@ proc ::boundary::input_slack {port edge side} {
   get_property [lindex $ends 0] slack
 }
 
+# Find the worst slack from one edge of an input at the registers of one
+# clock, or nothing where no path reaches them
+proc ::boundary::capture_slack {port edge side clock_name} {
+  set worst ""
+  foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    if {[catch {get_name [get_property $end endpoint_clock]} end_clock] || $end_clock ne $clock_name} {
+      continue
+    }
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Read the parasitics again and time the whole partition. The layout
 # session keeps the crosstalk of a net from the timing windows of its
 # neighbours as they stood when it was last timed, and a change of clock
@@ -83,15 +99,23 @@ proc ::boundary::clock_slew {clock_port slew} {
 # less after other inputs were timed before it. With every input timed
 # the windows are those of the present state. Each side is read in a pass
 # of its own, setup first, so that the hold queries come after every setup
-# figure.
+# figure. Hold is read at the registers of the timed clock alone, as the
+# view check reads it, because in the tile an input timed from one clock
+# also reaches the registers of the other.
 proc ::boundary::input_slacks {clock inputs sides} {
   set_input_delay 0 -clock $clock $inputs
   settle
+  set clock_name [get_name $clock]
   set slacks [dict create]
   foreach side $sides {
     foreach port $inputs {
       foreach edge {rise fall} {
-        dict set slacks [get_name $port] $side $edge [input_slack $port $edge $side]
+        if {$side eq "min"} {
+          set slack [capture_slack $port $edge min $clock_name]
+        } else {
+          set slack [input_slack $port $edge $side]
+        }
+        dict set slacks [get_name $port] $side $edge $slack
       }
     }
   }

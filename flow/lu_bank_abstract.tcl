@@ -53,9 +53,10 @@ source flow/view_tables.tcl
 ::boundary::clear [::boundary::port_clock clk] clk
 lassign [::view_tables::clock_tree_paths $lines clk $abstract_dir/lu_bank_$corner.spef] moved tree_report
 
-# Time the late clock-to-output and the setup at every index point, as the
-# layout session reads them, since the model writes them from the cells'
-# tables alone
+# Time the late clock-to-output, the setup and the hold at every index
+# point, as the layout session reads them, since the model writes the late
+# arcs from the cells' tables alone, and its hold differs where one input
+# reaches a gate by two routes
 set characterized [::view_tables::characterize $moved clk $::env(VIEW_LATE_DERATE) $abstract_dir/lu_bank_$corner.spef]
 set channel [open $abstract_dir/lu_bank_$corner.lib w]
 puts -nonewline $channel [join $characterized "\n"]

@@ -15,9 +15,17 @@
 # - setup (setup_rising): the period less the slack of the input, with
 #   every input timed from an edge at zero, at the clock slew and data slew
 #   of the index. The top applies no derate to a constraint.
+# - hold (hold_rising): the hold slack of the input with its sign turned,
+#   at the registers of the clock, in the same state as the setup.
 #
-# The early clock-to-output, hold, transitions and the clock tree path stay
-# as written.
+# The hold is written too because the model takes the two edges of an
+# input that reaches one gate by two routes as switching together, and
+# hastens the gate's early edge. The layout's timing did not do so where
+# the edges came 18 ps apart, and the tile's rising hold of three
+# AXI4-Lite address bits came out 8 ps high at SS.
+#
+# The early clock-to-output, transitions and the clock tree path stay as
+# written.
 
 source [file join [file dirname [info script]] boundary_timing.tcl]
 
@@ -43,7 +51,7 @@ proc ::view_tables::templates {lines} {
 }
 
 # Find the tables to time: a list of {kind pin table template first last},
-# where kind is late_output or setup, table is cell_rise, cell_fall,
+# where kind is late_output, setup or hold, table is cell_rise, cell_fall,
 # rise_constraint or fall_constraint, and first and last are the line
 # numbers of its values; and the capacitance of each pin
 proc ::view_tables::find {lines clock_port} {
@@ -76,6 +84,8 @@ proc ::view_tables::find {lines clock_port} {
         set kind late_output
       } elseif {$related eq $clock_port && $type eq "setup_rising" && $table in {rise_constraint fall_constraint}} {
         set kind setup
+      } elseif {$related eq $clock_port && $type eq "hold_rising" && $table in {rise_constraint fall_constraint}} {
+        set kind hold
       }
       if {$kind ne ""} {
         set open [list $kind $pin $table $template]
@@ -120,6 +130,7 @@ proc ::view_tables::characterize {lines clock_port late_derate spef} {
   set output_loads [dict create]
   set input_clock_slews {}
   set input_points [dict create]
+  set input_kinds [dict create]
   foreach entry $tables {
     lassign $entry kind pin table template
     if {![dict exists $templates $template]} {
@@ -140,6 +151,7 @@ proc ::view_tables::characterize {lines clock_port late_derate spef} {
       }
       set input_clock_slews [merge $input_clock_slews $index_1]
       dict set input_points $pin [merge [expr {[dict exists $input_points $pin] ? [dict get $input_points $pin] : {}}] $index_2]
+      dict set input_kinds $pin $kind 1
     }
   }
   puts [format "view tables: %d tables, %d outputs at %d clock slews, %d inputs at %d clock slews" \
@@ -179,8 +191,8 @@ proc ::view_tables::characterize {lines clock_port late_derate spef} {
   ::boundary::inputs_at_edge $clock $data_inputs 0
   puts "view tables: timed the outputs"
 
-  # Time the setup of the inputs, all from an edge at zero. Every input
-  # takes the slew of the same place in its own list at once.
+  # Time the setup and hold of the inputs, all from an edge at zero. Every
+  # input takes the slew of the same place in its own list at once.
   # The timing is settled once the input delays are set, before any figure
   set steps [longest $input_points]
   foreach clock_slew $input_clock_slews {
@@ -189,18 +201,27 @@ proc ::view_tables::characterize {lines clock_port late_derate spef} {
       dict for {pin data_slews} $input_points {
         set_input_transition [lindex $data_slews [expr {min($step, [llength $data_slews] - 1)}]] [get_ports $pin]
       }
-      set slacks [::boundary::input_slacks $clock $data_inputs max]
+      set slacks [::boundary::input_slacks $clock $data_inputs {max min}]
       dict for {pin data_slews} $input_points {
         if {$step >= [llength $data_slews]} {
           continue
         }
         set data_slew [lindex $data_slews $step]
         foreach edge {rise fall} table {rise_constraint fall_constraint} {
-          set slack [dict get $slacks $pin max $edge]
-          if {$slack eq ""} {
-            error "view tables: no setup path from $pin ($edge)"
+          if {[dict exists $input_kinds $pin setup]} {
+            set slack [dict get $slacks $pin max $edge]
+            if {$slack eq ""} {
+              error "view tables: no setup path from $pin ($edge)"
+            }
+            dict set figures setup $pin $table $clock_slew $data_slew [expr {$period - $slack}]
           }
-          dict set figures setup $pin $table $clock_slew $data_slew [expr {$period - $slack}]
+          if {[dict exists $input_kinds $pin hold]} {
+            set slack [dict get $slacks $pin min $edge]
+            if {$slack eq ""} {
+              error "view tables: no hold path from $pin ($edge) to the registers of $clock_name"
+            }
+            dict set figures hold $pin $table $clock_slew $data_slew [expr {-$slack}]
+          }
         }
       }
     }
