@@ -308,9 +308,9 @@ File                     Made from                                   Use
                                                                      file
 =======================  ==========================================  ==========================================
 
-The views of both levels take their late clock-to-output and their setup
+The views of both levels take their late clock-to-output, setup and hold
 from the extracted layout, timed at every index point of those tables, and
-their early arcs and hold from the timing model. Their clock tree paths
+their early clock-to-output from the timing model. Their clock tree paths
 are the model's, moved onto the registers' latency in the layout at every
 clock slew of the tables. ``make check-views`` compares every view with the
 extracted layout of its level (see View check below).
@@ -341,10 +341,12 @@ the model writes the same view with or without them. The LEF comes from
 the SS session. No TT view of the tile is made.
 
 After the model, the session times the extracted tile at every index point
-of the late clock-to-output and setup tables of ``clk`` and then of
+of the late clock-to-output, setup and hold tables of ``clk`` and then of
 ``axil_clk``, as the partition's abstract does, with the budgets of both
-clocks cleared. This takes about 30 s a corner on four threads. A stage
-that is not routed in detail keeps the model's tables.
+clocks cleared. The hold of each clock is read at that clock's registers,
+because an input timed from one clock also reaches the registers of the
+other. The whole session takes about 45 s a corner on four threads. A
+stage that is not routed in detail keeps the model's tables.
 
 To try the tile's views before the top is routed, you can name an earlier
 stage, for example ``make abstract-aksu_luf HANDOFF_STAGE=6_global_route``.
@@ -485,19 +487,79 @@ reads, is unchanged. The rise and fall tables keep the model's difference,
 so the rise table of a min can fall at large slews (the tile's FF
 ``axil_clk`` from 119.7 ps at 80 ps to 116.9 ps at 284 ps).
 
-One fault remains, and the check fails on it at both corners of the tile.
-The rising hold of ``axil_araddr[5]``, ``axil_araddr[6]`` and
-``axil_awaddr[6]`` is 7.6 to 8.0 ps (SS) and 4.0 to 4.2 ps (FF) higher in
-the view than in the layout, while their falling hold agrees within
-0.2 ps. At SS the layout's rising hold of ``axil_araddr[6]`` is 131.7 ps,
-at ``u_regfile.ar_word[4]``, the only register that the port reaches (data
-at the D pin at 72.1 ps, clock at 216.5 ps, hold time -12.7 ps). The
-port's edge reaches that D pin by two paths, through input A2 of the AO21
-in front of it and through an AO32 into its input B (85.2 ps), and the
-view's 139.7 ps would need the data 8 ps earlier than either. The layout's
-figure does not change without the case analysis of ``scan_en`` and
-``test_mode``, and a model written in the same session again gives
-139.7 ps. The other two ports were not traced, and the cause was not found.
+Until commit 906cd63 the check failed at both corners of the tile on the
+rising hold of three AXI4-Lite address bits, which the model's view put
+7.6 to 8.0 ps (SS) and 4.0 to 4.2 ps (FF) above the layout, while their
+falling hold agreed within 0.24 ps::
+
+  FAIL SS axil_araddr[6] hold rise at clock slew 0 ps, data slew 0 ps:
+  view 139.7 ps, extracted 131.7 ps, difference +8.0 ps, tolerance 3.0 ps
+
+The three ports have the same logic in front of their register in
+``u_regfile``. The port's edge reaches input A2 of an AO21 through a buffer
+and input B of the same AO21 through an AO32, and the register's D pin
+behind it through a hold buffer. The timing model takes A2 and B as
+switching together and hastens the AO21's early edge. The layout's timing,
+with the two rising edges 17.7 to 17.8 ps apart, does not.
+
+===================  ===============  ===========  ==================
+Port                 Register         A2, B (ps)   Rising hold at SS,
+                                                   view / layout (ps)
+===================  ===============  ===========  ==================
+``axil_araddr[5]``   ``ar_word[3]``   30.6, 48.3   141.7 / 134.1
+``axil_araddr[6]``   ``ar_word[4]``   35.0, 52.8   139.7 / 131.7
+``axil_awaddr[6]``   ``aw_word[4]``   31.3, 49.1   142.4 / 134.5
+===================  ===============  ===========  ==================
+
+The arrivals are early ones at SS with both clock slews and the data slew
+at zero. The cause was found in layout sessions set up by hand in the
+check's SS timing state. A model written there with the layout tool's
+joint-input timing switched off gives the layout's rising hold of the three
+ports within 0.01 ps (131.73 ps for ``axil_araddr[6]``), while the layout's
+own figure moves by 0.001 ps. The sign-off aim's stacks factor at 0 changes
+neither the model nor the layout. So the layout does not delay the early
+edge of such a gate, as was supposed before. The layout's AO21 arc from A2
+is 18.8 ps. The cell table gives 26.6 ps at the same slew (17.4 ps) and
+load (0.47 fF), and the layout with the aim off reads 25.2 ps, which is the
+table with the early derate of 0.95. The aim takes 6.5 ps off that edge,
+and the view needs it 8 ps earlier still.
+
+Note that a model written without joint inputs would not mend the views,
+because the layout counts joint inputs at other gates. That model puts the
+rising hold of ``ul_ready`` 2.1 ps below the layout, where the model as
+written agrees to 0.01 ps. The abstract of each level therefore now writes
+its hold tables from the layout, in the timing state of its setup tables.
+
+The table gives the spread of the hold, view less layout, from ``make
+check-views THREADS=4`` on the release 1.0 databases before and after
+commit 906cd63. The views after it were rewritten with that commit, the
+partition's by its abstract (one session a corner with the make recipe's
+settings) and the tile's by ``make abstract-aksu_luf THREADS=4``. The
+figures rest on the abstract SRAM models and are estimates.
+
+=====================  ==============  ==============  ==============  ==============
+Hold                   SS, before      SS, after       FF, before      FF, after
+=====================  ==============  ==============  ==============  ==============
+tile, ``clk``          -0.01 to +0.01  -0.01 to +0.01  -0.01 to +0.01  -0.01 to +0.01
+tile, ``axil_clk``     -0.01 to +7.98  -0.01 to +0.01  -0.01 to +4.19  -0.01 to +0.01
+``lu_bank``            -0.01 to +0.01  -0.01 to +0.01  -0.01 to +0.01  -0.01 to +0.01
+tile failures          3               0               3               0
+=====================  ==============  ==============  ==============  ==============
+
+All five parts of the check now pass, and so does ``make
+check-views-selftest``. The tile's rising hold tables of the three ports
+moved by -7.6 to -8.4 ps (SS) and -4.0 to -4.5 ps (FF) and their falling
+ones by up to -0.24 ps. Every other hold table of both levels, the
+partition's TT view included, moved by 0.01 ps at most, which is the
+rounding of the written figures. No other table of either level changed,
+and neither LEF did. Every other figure of the check is as given above for
+commits f6ebfb4 and 02f7d74. The view before commit 906cd63, checked
+against the same run's figures, still fails with the three lines at each
+corner of the tile.
+
+At the check's points the hold is now an index point of the tables, as
+the setup is, so there it agrees by construction and the check tests the
+writing of the tables. The model's own hold is no longer compared.
 
 ``make check-views-selftest`` runs the selftest of both levels. For the
 tile it writes the FF view with the SS clock-to-output arcs and the SS view
@@ -520,8 +582,8 @@ fails with a line that the moved view no longer gives::
   view 122.7 ps, extracted 119.4 ps, difference +3.3 ps, tolerance 3.0 ps
 
 Not checked: the pin capacitances, transitions and limits of either level,
-index points other than the check's, loads above 20 fF, and sign-off's own
-timing of the extracted layouts.
+index points other than the check's, loads above 20 fF, the hold that the
+timing model writes, and sign-off's own timing of the extracted layouts.
 
 Constraints
 ~~~~~~~~~~~
