@@ -308,15 +308,12 @@ File                     Made from                                   Use
                                                                      file
 =======================  ==========================================  ==========================================
 
-The partition's views take their late clock-to-output and their setup from
-the extracted partition, timed at every index point of those tables, and
-their early arcs, hold and clock tree path from the timing model. ``make
-check-views`` compares the SS and FF views with the extracted partition,
-and passes in the closing run within 2.2 ps (record 013). The TT view is
-written the same way but not checked. The tile's own views are written by
-the timing model alone; on the partition that left the late
-clock-to-output up to 14 ps and the setup of a few inputs up to 10 ps off
-at SS, and no check compares the tile's views with its layout.
+The views of both levels take their late clock-to-output, setup and hold
+from the extracted layout, timed at every index point of those tables, and
+their early clock-to-output from the timing model. Their clock tree paths
+are the model's, moved onto the registers' latency in the layout at every
+clock slew of the tables. ``make check-views`` compares every view with the
+extracted layout of its level (see View check below).
 
 The netlists are the ones that the sign-off runs wrote, not the flow's
 ``8_final.v``. They leave out the fillers and other cells without signal
@@ -337,21 +334,256 @@ Tile views
 The tile's Liberty views are written from a copy of the functional
 constraints without ``set_driving_cell``, because the timing model would
 otherwise count the port driver into every arc. They therefore hold
-functional mode only, with ``scan_en`` and ``test_mode`` low. The LEF comes
-from the SS session. No TT view of the tile is made.
+functional mode only, with ``scan_en`` and ``test_mode`` low. The copy also
+leaves out the ``set_max_delay`` bounds of the reset and scan ports, so
+that the tables below time those ports as ordinary paths of their clock;
+the model writes the same view with or without them. The LEF comes from
+the SS session. No TT view of the tile is made.
+
+After the model, the session times the extracted tile at every index point
+of the late clock-to-output, setup and hold tables of ``clk`` and then of
+``axil_clk``, as the partition's abstract does, with the budgets of both
+clocks cleared. The hold of each clock is read at that clock's registers,
+because an input timed from one clock also reaches the registers of the
+other. The whole session takes about 45 s a corner on four threads. A
+stage that is not routed in detail keeps the model's tables.
 
 To try the tile's views before the top is routed, you can name an earlier
 stage, for example ``make abstract-aksu_luf HANDOFF_STAGE=6_global_route``.
 Its wires are then estimated from the global route instead of extracted.
 
-The timing model writes the latest register's latency as the late clock
-tree path of each clock pin. The late tables of ``clk`` and of ``axil_clk``
-are moved so that at zero input slew they give the mean latency of that
-clock's registers in the tile, with their slope kept. The partitions'
-registers are left out of the mean, as they are for the port budgets. The
-early tables already give about the earliest register's latency and are not
-moved. Each session reports the latencies and the move in
-``build/aksu_luf/reports/abstract_latency_<corner>.rpt``.
+The timing model writes the latest register's late latency as the max
+clock tree path of each clock pin and the earliest register's early
+latency as the min, with the derate divided out of each. The session then
+times the tile at every clock slew of these tables, with both clock pins at
+that slew, and moves the rise and fall tables of each pair by the same
+amount, so that their mean gives the mean latency of that clock's registers
+(max) or the earliest of them (min), midway between early and late. This
+is how the top's tree script and the view check read a clock tree path.
+The partitions' registers are left out, as they are for the port budgets.
+Each session reports the latencies and the moves in
+``build/aksu_luf/reports/abstract_latency_<corner>.rpt``. The partition's
+abstract moves its own tables in the same way.
+
+View check
+~~~~~~~~~~
+
+``make check-views`` times each level's routed database at its boundary,
+one corner a session, and compares the figures with that corner's view:
+the partition at SS, TT and FF, and the tile at SS and FF. It runs every
+part and fails at the end if any part failed or could not run. You can
+also run one level (``make check-views-lu_bank``, ``make
+check-views-aksu_luf``) or one part (``make check-views-aksu_luf-FF``). If
+a tile view or its SPEF is missing, the target builds it first as
+``make abstract-aksu_luf`` does. You can point the tile's check at other
+views with ``TILE_VIEW_LIB_DIR``, ``TILE_VIEW_SPEF_DIR`` and
+``TILE_VIEW_DB``.
+
+The tile is timed as its abstract times it: ``8_final`` with the
+partitions timed by the partition's view of the same corner and the top's
+wires from the SPEF that the abstract extracted. Both clock pins take the
+same slew at once. Every input is timed from the edge at zero of each
+clock in turn, and its setup and hold are read at the registers of that
+clock. The ``set_max_delay`` bounds of the reset and scan ports are left
+out, as in the abstract. Points, derates and tolerances are those of the
+partition check (Partition views against the extracted partition, section
+Views written from the timed layout): clock slews of 0, 40 and 80 ps, data
+slews of 0 and 40 ps, loads of 0, 10 and 20 fF on top of each output pin's
+own capacitance, and 3 ps or 2%, whichever is larger. The clock tree path
+max is compared with the mean latency of the clock's registers in the tile
+and the min with the earliest of them, both midway between early and late.
+The partitions' registers are left out, as in the abstract. At SS and zero
+slew the earliest of them comes about 7 ps after the tile's own (210.5 ps
+against 203.8 ps), reckoned from the partition pin's arrival and the
+partition view's min.
+
+============================  ===========================================
+Figure in the view            Compared
+============================  ===========================================
+clock-to-output early, late   yes, rise and fall, against each clock
+setup, hold                   yes, rise and fall, against each clock
+clock tree path max, min      yes, mean of the rise and fall tables
+output transitions            no
+pin capacitance and limits    no
+pulse width, minimum period   no
+``same_signal``, area         no
+============================  ===========================================
+
+The check prints a ``compared`` line for each kind of table it compares and
+an ``unchecked`` line for every other table, pin attribute and cell
+attribute of the view, with their counts. A port that has neither an arc
+in the view nor a path in the layout is listed (``scan_en``, ``test_mode``
+and the AXI4-Lite write data and address bits that the register file does
+not use).
+
+The figures below are the spread of view less layout, in ps, from ``make
+check-views THREADS=4`` on the release 1.0 databases, with the tile's
+views as the model wrote them and as commit f6ebfb4 writes them. They
+rest on the abstract SRAM models and are estimates. Each corner of the
+tile took 10 to 14 s, and the five parts 25 to 50 s on a shared machine.
+
+=========================  ================  ================  ================  ================
+Figure                     SS, model         SS, f6ebfb4       FF, model         FF, f6ebfb4
+=========================  ================  ================  ================  ================
+clock-to-output early      +0.20 to +3.64    +0.20 to +3.64    -0.84 to +1.97    -0.84 to +1.97
+clock-to-output late       -37.03 to +46.48  -9.78 to +11.06   -22.98 to +23.54  -6.90 to +3.72
+setup                      -15.24 to +70.04  -1.38 to +0.45    -12.73 to +33.52  -0.89 to +0.48
+hold, ``clk``              -0.01 to +0.01    -0.01 to +0.01    -0.01 to +0.01    -0.01 to +0.01
+hold, ``axil_clk``         -0.01 to +7.98    -0.01 to +7.98    -0.01 to +4.19    -0.01 to +4.19
+clock tree path max        -0.00 to +1.91    -0.00 to +1.91    -0.00 to +2.71    -0.00 to +2.71
+clock tree path min        -5.26 to +3.43    -5.26 to +3.43    -1.31 to +2.43    -1.31 to +2.43
+failures                   1,390             4                 1,413             3
+=========================  ================  ================  ================  ================
+
+The late clock-to-output that remains comes from reading the tables
+between index points and past them: 478 of the 716 late tables have clock
+slews of 40 and 160 ps but not 80 ps, and 234 of the 1,432
+clock-to-output groups end their loads below 20 fF on top of the pin. At
+the check's clock slews and data slews the setup tables are index points,
+so there the setup agrees by construction and tests the writing of the
+tables. It still differs by up to 1.4 ps, which points to a difference of
+timing state between the two sessions: the abstract's table procedures,
+written for one clock, time the other clock's pin as a data input, and the
+check does not.
+
+Commit 02f7d74 moves the clock tree path tables of both levels at every
+clock slew of the index. The table gives the largest difference, view less
+layout, of the clock tree paths before and after, from ``make check-views
+THREADS=4`` on the release 1.0 databases, with the partition's views
+rewritten by its abstract (about 16 s a corner) and the tile's by ``make
+abstract-aksu_luf``. Every other table of every view came out as before.
+
+=========================  ==============  ==============  ==============
+Clock tree path            before          after           failures after
+=========================  ==============  ==============  ==============
+``lu_bank`` SS, max / min  +1.29 / +0.86   0.00 / +0.01    0
+``lu_bank`` TT, max / min  +1.96 / +3.30   0.00 / 0.00     0
+``lu_bank`` FF, max / min  +2.15 / +2.14   0.00 / 0.00     0
+tile SS, max / min         +1.91 / -5.26   0.00 / 0.00     3 (hold)
+tile FF, max / min         +2.71 / +2.43   +0.01 / 0.00    3 (hold)
+=========================  ==============  ==============  ==============
+
+The moves had two causes. The model writes each edge's earliest early
+arrival with the early derate divided out, and crosstalk hastens the early
+edges of the tile's clock nets, so the min of ``clk`` lay 5.3 ps (SS)
+before the earliest register midway between early and late. The earlier
+tile view's figure of 198.5 ps is the early arrival of
+``u_opnd.stage1[157]`` (185.5 ps) over 0.95, not a partition register.
+Nor are a view's tables derated at the next level: with a partition view
+alone in a top, the clock latency and the written model give its tables
+unchanged, with or without derates. The partition's TT min drifted because
+its fall table climbs 19.7 ps from 0 to 80 ps of clock slew against 14.9 ps
+for the registers' rising edge, so a move at zero slew alone could not hold
+the mean of rise and fall on the registers.
+
+At the check's slews, which are index points, the clock tree paths now
+agree by construction, and the check tests the writing of the tables there,
+as for the setup. The partition's SS and FF views change by the moves
+alone. From 0 to 80 ps of clock slew the min moves by +0.8 to -0.9 ps (SS)
+and +0.8 to -2.1 ps (FF), and the max by 0 to -1.3 ps (SS) and 0 to
+-2.2 ps (FF). At the last index point (314 ps) the moves reach -6.1 ps
+(SS) and -10.7 ps (FF). The max at zero slew, which the top's tree script
+reads, is unchanged. The rise and fall tables keep the model's difference,
+so the rise table of a min can fall at large slews (the tile's FF
+``axil_clk`` from 119.7 ps at 80 ps to 116.9 ps at 284 ps).
+
+Until commit 906cd63 the check failed at both corners of the tile on the
+rising hold of three AXI4-Lite address bits, which the model's view put
+7.6 to 8.0 ps (SS) and 4.0 to 4.2 ps (FF) above the layout, while their
+falling hold agreed within 0.24 ps::
+
+  FAIL SS axil_araddr[6] hold rise at clock slew 0 ps, data slew 0 ps:
+  view 139.7 ps, extracted 131.7 ps, difference +8.0 ps, tolerance 3.0 ps
+
+The three ports have the same logic in front of their register in
+``u_regfile``. The port's edge reaches input A2 of an AO21 through a buffer
+and input B of the same AO21 through an AO32, and the register's D pin
+behind it through a hold buffer. The timing model takes A2 and B as
+switching together and hastens the AO21's early edge. The layout's timing,
+with the two rising edges 17.7 to 17.8 ps apart, does not.
+
+===================  ===============  ===========  ==================
+Port                 Register         A2, B (ps)   Rising hold at SS,
+                                                   view / layout (ps)
+===================  ===============  ===========  ==================
+``axil_araddr[5]``   ``ar_word[3]``   30.6, 48.3   141.7 / 134.1
+``axil_araddr[6]``   ``ar_word[4]``   35.0, 52.8   139.7 / 131.7
+``axil_awaddr[6]``   ``aw_word[4]``   31.3, 49.1   142.4 / 134.5
+===================  ===============  ===========  ==================
+
+The arrivals are early ones at SS with both clock slews and the data slew
+at zero. The cause was found in layout sessions set up by hand in the
+check's SS timing state. A model written there with the layout tool's
+joint-input timing switched off gives the layout's rising hold of the three
+ports within 0.01 ps (131.73 ps for ``axil_araddr[6]``), while the layout's
+own figure moves by 0.001 ps. The sign-off aim's stacks factor at 0 changes
+neither the model nor the layout. So the layout does not delay the early
+edge of such a gate, as was supposed before. The layout's AO21 arc from A2
+is 18.8 ps. The cell table gives 26.6 ps at the same slew (17.4 ps) and
+load (0.47 fF), and the layout with the aim off reads 25.2 ps, which is the
+table with the early derate of 0.95. The aim takes 6.5 ps off that edge,
+and the view needs it 8 ps earlier still.
+
+Note that a model written without joint inputs would not mend the views,
+because the layout counts joint inputs at other gates. That model puts the
+rising hold of ``ul_ready`` 2.1 ps below the layout, where the model as
+written agrees to 0.01 ps. The abstract of each level therefore now writes
+its hold tables from the layout, in the timing state of its setup tables.
+
+The table gives the spread of the hold, view less layout, from ``make
+check-views THREADS=4`` on the release 1.0 databases before and after
+commit 906cd63. The views after it were rewritten with that commit, the
+partition's by its abstract (one session a corner with the make recipe's
+settings) and the tile's by ``make abstract-aksu_luf THREADS=4``. The
+figures rest on the abstract SRAM models and are estimates.
+
+=====================  ==============  ==============  ==============  ==============
+Hold                   SS, before      SS, after       FF, before      FF, after
+=====================  ==============  ==============  ==============  ==============
+tile, ``clk``          -0.01 to +0.01  -0.01 to +0.01  -0.01 to +0.01  -0.01 to +0.01
+tile, ``axil_clk``     -0.01 to +7.98  -0.01 to +0.01  -0.01 to +4.19  -0.01 to +0.01
+``lu_bank``            -0.01 to +0.01  -0.01 to +0.01  -0.01 to +0.01  -0.01 to +0.01
+tile failures          3               0               3               0
+=====================  ==============  ==============  ==============  ==============
+
+All five parts of the check now pass, and so does ``make
+check-views-selftest``. The tile's rising hold tables of the three ports
+moved by -7.6 to -8.4 ps (SS) and -4.0 to -4.5 ps (FF) and their falling
+ones by up to -0.24 ps. Every other hold table of both levels, the
+partition's TT view included, moved by 0.01 ps at most, which is the
+rounding of the written figures. No other table of either level changed,
+and neither LEF did. Every other figure of the check is as given above for
+commits f6ebfb4 and 02f7d74. The view before commit 906cd63, checked
+against the same run's figures, still fails with the three lines at each
+corner of the tile.
+
+At the check's points the hold is now an index point of the tables, as
+the setup is, so there it agrees by construction and the check tests the
+writing of the tables. The model's own hold is no longer compared.
+
+``make check-views-selftest`` runs the selftest of both levels. For the
+tile it writes the FF view with the SS clock-to-output arcs and the SS view
+with its max clock tree path 45 ps long, and requires these lines, which
+the real views must not give::
+
+  FAIL FF ul_valid clock-to-output late rise at clock slew 80 ps, load 0 fF:
+  view 651.8 ps, extracted 381.7 ps, difference +270.1 ps, tolerance 7.6 ps
+  FAIL FF axil_rvalid clock-to-output late rise at clock slew 80 ps, load 20 fF:
+  view 533.8 ps, extracted 316.6 ps, difference +217.2 ps, tolerance 6.3 ps
+  FAIL SS clk clock tree path max against the register mean at clock slew 0 ps:
+  view 311.0 ps, extracted 266.0 ps, difference +45.0 ps, tolerance 5.3 ps
+  FAIL SS axil_clk clock tree path max against the register mean at clock slew 0 ps:
+  view 245.1 ps, extracted 200.1 ps, difference +45.0 ps, tolerance 4.0 ps
+
+The earlier partition TT view, checked against the same run's figures,
+fails with a line that the moved view no longer gives::
+
+  FAIL TT clk clock tree path min against the register min at clock slew 80 ps:
+  view 122.7 ps, extracted 119.4 ps, difference +3.3 ps, tolerance 3.0 ps
+
+Not checked: the pin capacitances, transitions and limits of either level,
+index points other than the check's, loads above 20 fF, the hold that the
+timing model writes, and sign-off's own timing of the extracted layouts.
 
 Constraints
 ~~~~~~~~~~~
