@@ -177,6 +177,87 @@ foreach iterm [lsort -dictionary -index 0 [lmap iterm $sram_pins {list [[$iterm 
 connect_supplies
 detailed_placement
 
+# Clock the input registers early
+# An input's hold counts from the early arrival of the register that the
+# port budgets refer to, and its capture register's late arrival, so the
+# derates and the crosstalk on both clock paths put some 30 ps (FF)
+# between them. Each input took one to three hold cells, which at SS cost
+# its setup path up to 150 ps of its 215. Each leaf that clocks only input
+# registers is lifted one level up the tree, and the input registers on
+# shared leaves get a leaf buffer of their own one level up.
+set input_flops {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [string match scan_* $name] || $name in {clk test_mode}} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[is_chain_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "D"} {
+        dict set input_flops [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+}
+set input_flops [dict values $input_flops]
+set input_leaves {}
+foreach inst $input_flops {
+  dict lappend input_leaves [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+dict for {leaf flops} $input_leaves {
+  set leaf_net [$block findNet $leaf]
+  set leaf_buffer [net_driver $leaf_net]
+  if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    continue
+  }
+  set parent [net_driver [[$leaf_buffer findITerm A] getNet]]
+  if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+    continue
+  }
+  set grandparent_net [[$parent findITerm A] getNet]
+  if {[llength $flops] == [llength [$leaf_net getITerms]] - 1} {
+    [$leaf_buffer findITerm A] disconnect
+    [$leaf_buffer findITerm A] connect $grandparent_net
+    puts "cts: leaf $leaf of [llength $flops] input registers lifted"
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $leaf_master input_clock_buffer_$index]
+  $buffer setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block input_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $grandparent_net
+  foreach inst $flops {
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $net
+  }
+  puts "cts: [llength $flops] input registers of leaf $leaf on input_clock_buffer_$index"
+  incr index
+}
+connect_supplies
+detailed_placement
+estimate_parasitics -placement
+set input_arrivals [lmap inst $input_flops {clock_arrival [get_pins [string map {\\ {}} [$inst getName]]/CLK] $lead_corner}]
+puts [format "cts: %d input registers lead the registers by %.1f ps at %s" [llength $input_flops] \
+  [expr {[mean_clock_arrival core_clk $lead_corner] - [tcl::mathop::+ {*}$input_arrivals] / [llength $input_arrivals]}] $lead_corner]
+
 # Order the chains by clock leaf
 # Stitched by location, links joined flops of far leaves, and hold repair
 # gave them cells. Along the built tree most links join flops of one leaf.
