@@ -89,7 +89,7 @@ AKSU_LUF_REPAIR_ENV := LEVEL=aksu_luf BUILD_DIR=$(AKSU_LUF) FLOW_THREADS=$(THREA
 cts-aksu_luf: $(AKSU_LUF)/5_cts.def
 
 # Clock trees, then setup and hold repair
-$(AKSU_LUF)/5_cts.sum: $(AKSU_LUF)/4_detail_place.def flow/aksu_luf_cts.tcl $(LU_BANK_SLOW_LIB) $(LU_BANK_FAST_LIB) $(AKSU_LUF_BACK_FLOW) FORCE
+$(AKSU_LUF)/5_cts.sum: $(AKSU_LUF)/4_detail_place.def flow/aksu_luf_cts.tcl flow/view_tables.tcl flow/boundary_timing.tcl $(LU_BANK_SLOW_LIB) $(LU_BANK_FAST_LIB) $(AKSU_LUF_BACK_FLOW) FORCE
 	$(fingerprint)
 
 $(AKSU_LUF)/5_cts.def: $(AKSU_LUF)/5_cts.sum

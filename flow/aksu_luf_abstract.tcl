@@ -41,9 +41,7 @@ set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : 
 load_stage $stage
 set_propagated_clock [all_clocks]
 if {$stage in {7_detail_route 8_final}} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $abstract_dir/aksu_luf_$corner.spef
-  read_spef $abstract_dir/aksu_luf_$corner.spef
+  read_extracted $abstract_dir/aksu_luf_$corner.spef
 } else {
   puts "abstract: $stage is not routed in detail, so its wires are estimated"
   estimate_parasitics -global_routing

@@ -108,14 +108,6 @@ proc repair_design_with_scan {args} {
 }
 
 
-# Extract the routed wires and give them to the timer
-proc read_extracted {spef_file} {
-  set_extraction_rules_file $::platform_dir/rcx_patterns.rules
-  extract_parasitics
-  write_spef $spef_file
-  read_spef $spef_file
-}
-
 # Buffer each input port that still meets logic directly
 # Repair puts a buffer behind almost every port, and may take one out again
 # on a later pass. The ports left bare, such as register file address bits,

@@ -5,6 +5,7 @@ source flow/common_checks.tcl
 source flow/common_reports.tcl
 source flow/common_scan.tcl
 source flow/aksu_luf_clocks.tcl
+source flow/view_tables.tcl
 
 # Read the partition's timing view of each corner
 foreach corner $corners lib $::env(BANK_LIBS) {
@@ -197,19 +198,14 @@ proc view_clock_latency {lib_file} {
   set channel [open $lib_file]
   set lines [split [read $channel] "\n"]
   close $channel
-  set in_path 0
+  set tables [::view_tables::find_tree_paths $lines clk]
   set values {}
-  foreach line $lines {
-    if {[string match {*timing_type : max_clock_tree_path;*} $line]} {
-      set in_path 1
-    } elseif {[regexp {^\s*(timing|pin|bus)\s*\(} $line]} {
-      set in_path 0
-    } elseif {$in_path && [regexp {values\("([-0-9.]+)} $line -> value]} {
-      lappend values $value
+  foreach table {cell_rise cell_fall} {
+    if {![dict exists $tables clk max $table]} {
+      error "cts: $lib_file has no max clock tree path $table table of clk"
     }
-  }
-  if {[llength $values] != 2} {
-    error "cts: found [llength $values] max clock tree path tables in $lib_file, not 2"
+    lassign [dict get $tables clk max $table] template first last
+    lappend values [lindex [::view_tables::table_values [lrange $lines $first $last]] 0]
   }
   expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
 }

@@ -111,6 +111,13 @@ proc save_stage {name} {
   write_verilog $::build_dir/$name.v
 }
 
+# Extract the routed wires, write them as SPEF and give them to the timer
+proc read_extracted {spef_file} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  read_spef $spef_file
+}
+
 # Connect every supply pin to its net
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power

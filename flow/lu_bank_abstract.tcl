@@ -23,9 +23,7 @@ set ::env(SDC_FILE) $sdc_file
 set ::clock_tree_built 1
 load_stage 8_final
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $abstract_dir/lu_bank_$corner.spef
-read_spef $abstract_dir/lu_bank_$corner.spef
+read_extracted $abstract_dir/lu_bank_$corner.spef
 
 # Write the physical view with the slow corner, and the timing view of
 # this corner

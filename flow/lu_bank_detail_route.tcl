@@ -18,12 +18,7 @@ global_route -congestion_report_file $report_dir/7_detail_route_congestion.rpt
 detailed_route -output_drc $report_dir/7_detail_route_drc.rpt -verbose 1
 
 # Time the extracted wires
-proc extract_routed {} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/7_detail_route.spef
-  read_spef $::build_dir/7_detail_route.spef
-}
-extract_routed
+read_extracted $build_dir/7_detail_route.spef
 report_corner_timing $report_dir/7_detail_route_before_repair
 
 # Mend what routing left and repair timing on the extracted wires, where
@@ -31,7 +26,7 @@ report_corner_timing $report_dir/7_detail_route_before_repair
 set ::routed_setup_margin 2
 set ::routed_hold_margin 2
 run_hook after_detailed_route
-extract_routed
+read_extracted $build_dir/7_detail_route.spef
 
 # Report the routed design
 report_corner_timing $report_dir/7_detail_route

@@ -1,4 +1,4 @@
-# Late tables of a partition's timing view, taken from the timed layout
+# Tables of a timing view, taken from the timed layout
 #
 # The timing model writes each arc from the cells' tables alone. The layout
 # session times late data as sign-off reads it, on top of the derates, and
@@ -24,8 +24,9 @@
 # the edges came 18 ps apart, and the tile's rising hold of three
 # AXI4-Lite address bits came out 8 ps high at SS.
 #
-# The early clock-to-output, transitions and the clock tree path stay as
-# written.
+# The early clock-to-output and the transitions stay as written. The clock
+# tree path tables are moved onto the registers' latency at each slew, as
+# the last procedure of this file describes.
 
 source [file join [file dirname [info script]] boundary_timing.tcl]
 

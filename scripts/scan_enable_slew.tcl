@@ -24,9 +24,7 @@ if {[info exists ::env(BANK_LIBS)]} {
 set ::clock_tree_built 1
 load_stage 8_final
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/scan_slew_$corner.spef
-read_spef $build_dir/scan_slew_$corner.spef
+read_extracted $build_dir/scan_slew_$corner.spef
 unset_case_analysis [get_ports $controls]
 
 set report [open $report_dir/scan_slew_$corner.rpt w]
