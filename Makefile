@@ -293,6 +293,13 @@ ir-budget-selftest:
 	done
 	@echo "ir-budget-selftest: PASS"
 
+# Power of both levels' sign-off runs, split into the SRAMs (their models'
+# own power and the estimate that the limits add) and the logic
+.PHONY: power-split
+power-split:
+	python3 scripts/power_split.py $(BUILD)/signoff/lu_bank signoff/lu_bank.limits.toml
+	python3 scripts/power_split.py $(BUILD)/signoff/aksu_luf signoff/aksu_luf.limits.toml
+
 # RTL, testbench, coverage and mutants by the sign-off command, each level in its own folder
 bench-lu_bank:
 	signoff run signoff/lu_bank.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench/lu_bank -j $(THREADS)
@@ -305,7 +312,7 @@ bench-aksu_luf:
 # netlists and parasitics
 .PHONY: signoff
 SIGNOFF_STEPS := signoff-lu_bank signoff-aksu_luf flat-timing-aksu_luf scan-sim-final xprop-sim probe check-resets \
-  ir-budget check-views
+  ir-budget check-views scan-slew hold-report power-split
 signoff:
 	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff_summary.txt; \
 	passed=0; failed=0; failures=""; \
