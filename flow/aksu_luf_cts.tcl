@@ -184,6 +184,12 @@ for {set round 0} {$round <= 6} {incr round} {
     if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
       continue
     }
+
+    # Stop at the root net: on the port's own net the leaf wires would load
+    # the port, whose slew then slows the root buffer and every register
+    if {[llength [[[$parent findITerm A] getNet] getBTerms]]} {
+      continue
+    }
     [$leaf_buffer findITerm A] disconnect
     [$leaf_buffer findITerm A] connect [[$parent findITerm A] getNet]
     if {[llength [$parent_net getITerms]] == 1} {
@@ -193,6 +199,7 @@ for {set round 0} {$round <= 6} {incr round} {
   }
   estimate_parasitics -placement
 }
+
 # Read a view's clock tree path at zero input slew, the mean of rise and fall
 proc view_clock_latency {lib_file} {
   set channel [open $lib_file]
