@@ -24,6 +24,9 @@ SUPPLY_LAYER = "M6"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
+# Spare flops have SE and SI tied until a metal change puts them to use,
+# so scan coverage leaves them out
+SPARE = re.compile(r"^\\?spare_")
 INTERFACES = [
     ("clock and reset", re.compile(r"^(clk|rst_n)$")),
     ("scan", re.compile(r"^(scan_|test_mode)")),
@@ -412,7 +415,7 @@ def check_scan(check, design, masters, synchronizers):
                             pending.append(drivers[(owner, out)])
         return found
 
-    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
+    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF") and not SPARE.match(name)}
     visited = set()
     for chain in range(CHAINS):
         start = "scan_in[%d]" % chain
@@ -444,7 +447,9 @@ def check_scan(check, design, masters, synchronizers):
                 fault = "%s has no output net" % flop
         check.item("scan chain %d" % chain, not fault and length > 0, "%s to %s, %d flops%s" % (start, end, length, (", " + fault) if fault else ""))
     left = len(scan_flops - visited)
-    check.item("scan coverage", left == 0 and bool(scan_flops), "%d scan flops, %d off the chains" % (len(scan_flops), left))
+    spares = sum(1 for name, component in components.items() if component["master"].startswith("SDF") and SPARE.match(name))
+    check.item("scan coverage", left == 0 and bool(scan_flops),
+               "%d scan flops, %d off the chains, %d spare flops left out" % (len(scan_flops), left, spares))
 
     plain = sorted(name for name, component in components.items()
                    if REGISTER.match(component["master"]) and not component["master"].startswith("SDF")
@@ -1073,9 +1078,11 @@ def check_top_scan(check, design, masters, synchronizers):
                        start, end, bank, bank_chain, latches, flops,
                        (", " + fault) if fault else "" if flops else ", no top segment"))
 
-    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
+    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF") and not SPARE.match(name)}
     left = len(scan_flops - visited)
-    check.item("scan coverage", left == 0 and bool(scan_flops), "%d scan flops, %d off the chains" % (len(scan_flops), left))
+    spares = sum(1 for name, component in components.items() if component["master"].startswith("SDF") and SPARE.match(name))
+    check.item("scan coverage", left == 0 and bool(scan_flops),
+               "%d scan flops, %d off the chains, %d spare flops left out" % (len(scan_flops), left, spares))
 
     # Only the reset synchronizer stages stay plain
     plain = sorted(name for name, component in components.items()

@@ -38,6 +38,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 FALLING_SCAN_FLOP = re.compile(r"^SDFL")
 LATCH = re.compile(r"^(DLL|DHL)")
 REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+SPARE = re.compile(r"^\\?spare_")
 
 
 class TraceError(Exception):
@@ -372,9 +373,16 @@ def trace_chains(top_path, bank_path):
             "invert": polarity,
         })
 
-    # Check that every scan flop lies on exactly one chain
-    top_scan = {name for name, (cell, _) in top.instances.items() if SCAN_FLOP.match(cell) or FALLING_SCAN_FLOP.match(cell)}
-    bank_scan = {name for name, (cell, _) in bank.instances.items() if SCAN_FLOP.match(cell) or FALLING_SCAN_FLOP.match(cell)}
+    # Check that every scan flop lies on exactly one chain. Spare flops have
+    # SE and SI tied until a metal change puts them to use, so they may stay
+    # off the chains.
+    def scan_flops(module):
+        flops = {name for name, (cell, _) in module.instances.items() if SCAN_FLOP.match(cell) or FALLING_SCAN_FLOP.match(cell)}
+        spares = {name for name in flops if SPARE.match(name)}
+        return flops - spares, spares
+
+    top_scan, top_spares = scan_flops(top)
+    bank_scan, bank_spares = scan_flops(bank)
     on_top = collections.Counter(flop for entry in chains for flop in entry["top_flops"])
     on_bank = collections.Counter(flop for flops, _, _ in bank_chains.values() for flop in flops)
     problems = []
@@ -404,6 +412,9 @@ def trace_chains(top_path, bank_path):
                         if REGISTER.match(cell) and not (SCAN_FLOP.match(cell) or FALLING_SCAN_FLOP.match(cell)))
         print(f"run_scan: {label} registers off the chains: {len(others)} {' '.join(others)}", flush=True)
     print(f"run_scan: {len(top_scan)} top scan flops and {len(bank_scan)} scan flops in each partition, all on chains",
+          flush=True)
+    print(f"run_scan: spare flops off the chains: {len(top_spares - set(on_top))} at the top, "
+          f"{len(bank_spares - set(on_bank))} in each partition",
           flush=True)
     cells = {cell for cell, _ in top.instances.values()} | {cell for cell, _ in bank.instances.values()}
     return chains, cells
