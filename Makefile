@@ -33,7 +33,8 @@ LU_BANK_RTL := rtl/aksu_pkg.sv rtl/aksu_clock_gate.sv $(sort $(wildcard rtl/lu_*
 LU_BANK_SDC := constraints/lu_bank.func.sdc
 LU_BANK_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 LU_BANK_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-LU_BANK_FLOW := flow/common_setup.tcl flow/common_checks.tcl flow/common_scan.tcl flow/common_reports.tcl $(wildcard tools/hooks/*.tcl) $(LU_BANK_SDC)
+LU_BANK_FLOW := flow/common_setup.tcl flow/common_checks.tcl flow/common_scan.tcl flow/common_spares.tcl flow/common_reports.tcl \
+  $(wildcard tools/hooks/*.tcl) $(LU_BANK_SDC)
 # The top's constraints derate the arcs of the partition's view as those of
 # any cell, and the abstract writes the view's late arcs for it
 VIEW_EARLY_DERATE := 0.95

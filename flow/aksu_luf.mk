@@ -16,7 +16,7 @@ LU_BANK_GDS ?= $(LU_BANK)/8_final.gds
 
 AKSU_LUF_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(LU_BANK_ABSTRACT_LEF)
 AKSU_LUF_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LU_BANK_ABSTRACT_LIB)
-AKSU_LUF_FLOW := flow/common_setup.tcl flow/common_checks.tcl flow/common_scan.tcl flow/common_reports.tcl \
+AKSU_LUF_FLOW := flow/common_setup.tcl flow/common_checks.tcl flow/common_scan.tcl flow/common_spares.tcl flow/common_reports.tcl \
   $(wildcard tools/hooks/*.tcl) $(AKSU_LUF_SDC)
 AKSU_LUF_ENV := LEVEL=aksu_luf BUILD_DIR=$(AKSU_LUF) FLOW_THREADS=$(THREADS) FLOW_VTS='RVT LVT' \
   SDC_FILE=$(AKSU_LUF_SDC) MACRO_LEFS='$(AKSU_LUF_MACRO_LEFS)' MACRO_LIBS='$(AKSU_LUF_MACRO_LIBS)'

@@ -3,6 +3,7 @@
 source flow/common_setup.tcl
 source flow/common_scan.tcl
 source flow/common_checks.tcl
+source flow/common_spares.tcl
 load_stage 2_scan
 source flow/aksu_luf_fences.tcl
 
@@ -15,8 +16,12 @@ set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 global_placement -timing_driven -routability_driven -density 0.55
 
-# Stitch the chains by location and place once more around the new links
+# Stitch the chains by location
 source flow/aksu_luf_stitch.tcl
+
+# Fix the spare clusters in place off the chains, and place once more
+# around them and the new links
+insert_spare_cells 19.98 clk $build_dir/spare_cells.tsv
 global_placement -timing_driven -routability_driven -density 0.55 -incremental
 estimate_parasitics -placement
 

@@ -3,13 +3,18 @@
 source flow/common_setup.tcl
 source flow/common_scan.tcl
 source flow/common_checks.tcl
+source flow/common_spares.tcl
 load_stage 2_scan
 
 # Place for timing at the slow corner, with the ports fixed
 global_placement -timing_driven -density 0.60
 
-# Stitch four chains by location and place once more around the new links
+# Stitch four chains by location
 stitch_scan_chains 4 10.0 BUFx2_ASAP7_75t_R
+
+# Fix the spare clusters in place off the chains, and place once more
+# around them and the new links
+insert_spare_cells 19.98 clk $build_dir/spare_cells.tsv
 connect_supplies
 global_placement -timing_driven -density 0.60 -incremental
 estimate_parasitics -placement
