@@ -187,6 +187,7 @@ check-floorplan-selftest-aksu_luf:
 -include flow/aksu_luf.mk
 -include flow/views.mk
 -include flow/handoff.mk
+-include flow/spares.mk
 
 # Verification
 
