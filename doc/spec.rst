@@ -741,6 +741,86 @@ IR analysis adds 3.5 mW to each 256x64 macro and 5 mW to each 256x128 macro
 4 W/mm2 (estimate), the densest part of the die, so the IR run with these
 figures must pass before the outline is frozen.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a functional change
+found after tape-out can be made in the metal layers alone. A change to
+this design typically adds a condition or a state bit: one or two
+two-input gates and an inverter, a flop, often a mux in front of the flop
+to hold its value, and a buffer where the new wire is long. One cluster
+holds what such a change needs. Its inverters and two-input gates are
+doubled, because they also build the functions that the cluster lacks (an
+AND from a NAND and an inverter, an XOR from four NANDs). The kit has no
+two-input mux, so an AO22 with one inverter on its select serves as one.
+
+===================  =====  ===============================================
+Cell                 Count  Input tie and use
+===================  =====  ===============================================
+TIELOx1_ASAP7_75t_R  1      low constant of the cluster
+TIEHIx1_ASAP7_75t_R  1      high constant of the cluster
+INVx1_ASAP7_75t_R    2      low, inversion and mux select
+NAND2x1_ASAP7_75t_R  2      low, logic
+NOR2x1_ASAP7_75t_R   2      high, logic
+AO22x1_ASAP7_75t_R   1      low, two-input mux
+BUFx2_ASAP7_75t_R    1      low, drive of a long new wire
+SDFHx1_ASAP7_75t_R   1      low on D, SI and SE, new state bit
+===================  =====  ===============================================
+
+The eleven cells stand side by side in one row, 4.05 um wide. Every input
+is tied to the cluster's own tie cells and every output is left open. The
+NOR gates take the high tie, so that a change which needs either constant
+finds it in use in the cluster. The flop's clock pin is on ``clk``, so the
+clock tree builder clocks it like any register of ``core_clk``, and its SE
+held low keeps it off the scan chains until a change puts it to use. The
+gates, the ties and the two constant nets are set dont_touch. The flop is
+not, because the tree builder cannot connect a dont_touch flop, but it is
+fixed in place like the rest of the cluster. Every instance and net of a
+cluster is named ``spare_COLUMN_ROW_KIND`` after its grid point, for
+example ``spare_3_1_nand0``.
+
+A level may take a few such changes in its life, but each must find a
+cluster near the logic that it changes, so the count follows from the reach
+and not from the number of changes. A spare that lies 20 um from the logic
+adds up to 40 um of wire, about 7 fF at the platform's 0.17 fF/um, which
+costs an INVx1 about 45 ps at SS, or 4% of the cycle. Halving the reach
+would take four times the clusters. The clusters therefore stand on a
+square grid of 19.98 um (74 rows and 370 sites), which puts every point of
+a grid square within 20 um of its grid point, in x and y together.
+
+The grid starts at the lower left corner of the rows, and each cluster is
+centred on its grid point in the nearest row and at the nearest site that
+is clear of fixed cells, blockages and fences, within half a pitch. Grid
+squares whose free rows fill less than a quarter of the square get no
+cluster. They hold less than 100 um2 of rows, in strips beside an SRAM, a
+stream buffer or a fence, which are left to the neighbouring clusters. At
+the top, where the rows form a column 50 um wide, a cluster in each such
+square would raise the count from 31 to 42. The clusters are placed
+after the first global placement and the scan stitching, and the
+incremental placement then moves the logic around them.
+
+==========  ===========  ==============  ========  =====  ==================
+Level       Grid points  Under a         Clusters  Cells  Share of placed
+                         quarter free                     cells
+==========  ===========  ==============  ========  =====  ==================
+lu_bank     36           16              20        220    0.9% of 25,505
+aksu_luf    42           11              31        341    1.3% of 26,219
+==========  ===========  ==============  ========  =====  ==================
+
+The placed cell counts are those of the detailed route stage in the flow
+run of commit 9ad6c36. The grid and the clusters follow from the floorplan
+alone. Global placement writes the placed clusters to
+``build/LEVEL/spare_cells.tsv``. ``make spare-report-LEVEL`` checks the
+final layout against it and fails where a spare is missing, has another
+master, lies more than 2 um from its recorded place or far from its grid
+point, has an input off its cluster's ties, a flop clock that does not come
+from ``clk`` through buffers, or an output in use.
+
+To use a spare in a metal change, you connect its inputs and output in the
+routing layers and take its inputs off the ties. A spare flop used for a
+new state bit must then be stitched into a scan chain, or it stays off
+the chains.
+
 Measured figures
 ----------------
 
