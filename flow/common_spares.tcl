@@ -43,8 +43,8 @@ proc free_spans {low high blocked} {
 # rows fill less than a quarter of it is a strip beside a macro or fence
 # that the next clusters reach, and gets none. A cluster takes the legal
 # spot in one row nearest its grid point, within half a pitch of it, clear
-# of fixed cells, blockages and fences. Every instance and net is named
-# spare_COLUMN_ROW_KIND.
+# of fixed cells and blockages and a pitch clear of fences. Every instance
+# and net is named spare_COLUMN_ROW_KIND.
 proc insert_spare_cells {pitch clock_port record_file} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -98,9 +98,16 @@ proc insert_spare_cells {pitch clock_port record_file} {
     set box [$blockage getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+
+  # Keep the clusters a pitch clear of fences. The top's clock tree stage
+  # lifts the leaves that clock only the operand stage, and a spare flop
+  # 13 um from the north band that joined one of them held that stage's
+  # lead at -1 ps for an aim of 35 ps and cost some 480 hold cells more than
+  # the same netlist without spares.
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend boxes [list [expr {[$box xMin] - $step}] [expr {[$box yMin] - $step}] \
+        [expr {[$box xMax] + $step}] [expr {[$box yMax] + $step}]]
     }
   }
   set blocked {}
