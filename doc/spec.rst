@@ -790,25 +790,28 @@ a grid square within 20 um of its grid point, in x and y together.
 
 The grid starts at the lower left corner of the rows, and each cluster is
 centred on its grid point in the nearest row and at the nearest site that
-is clear of fixed cells, blockages and fences, within half a pitch. Grid
-squares whose free rows fill less than a quarter of the square get no
-cluster. They hold less than 100 um2 of rows, in strips beside an SRAM, a
-stream buffer or a fence, which are left to the neighbouring clusters. At
-the top, where the rows form a column 50 um wide, a cluster in each such
-square would raise the count from 31 to 42. The clusters are placed
-after the first global placement and the scan stitching, and the
-incremental placement then moves the logic around them.
+is clear of fixed cells and blockages, within half a pitch. Clusters also
+keep a pitch clear of the fences of the top's operand stages. The clock
+tree stage lifts the leaves that clock only stage 1, and a spare flop that
+shares such a leaf holds it down, so that the stage's inputs need hundreds
+of hold cells more. Grid squares whose free rows fill less than a quarter
+of the square get no cluster. They hold less than 100 um2 of rows, in
+strips beside an SRAM, a stream buffer or a fence, which are left to the
+neighbouring clusters. At the top, where the rows form a column 50 um
+wide, a cluster at each of the 42 grid points would take 462 cells. The
+clusters are placed after the first global placement and the scan
+stitching, and the incremental placement then moves the logic around them.
 
 ==========  ===========  ==============  ========  =====  ==================
 Level       Grid points  Under a         Clusters  Cells  Share of placed
                          quarter free                     cells
 ==========  ===========  ==============  ========  =====  ==================
 lu_bank     36           16              20        220    0.9% of 25,505
-aksu_luf    42           11              31        341    1.3% of 26,219
+aksu_luf    42           15              27        297    1.1% of 26,423
 ==========  ===========  ==============  ========  =====  ==================
 
 The placed cell counts are those of the detailed route stage in the flow
-run of commit 9ad6c36. The grid and the clusters follow from the floorplan
+run of commit eea5762. The grid and the clusters follow from the floorplan
 alone. Global placement writes the placed clusters to
 ``build/LEVEL/spare_cells.tsv``. ``make spare-report-LEVEL`` checks the
 final layout against it and fails where a spare is missing, has another
