@@ -187,7 +187,7 @@ check-floorplan-selftest-aksu_luf:
 -include flow/aksu_luf.mk
 -include flow/views.mk
 -include flow/handoff.mk
--include flow/spares.mk
+include flow/spares.mk
 
 # Verification
 
@@ -314,7 +314,7 @@ bench-aksu_luf:
 # netlists and parasitics
 .PHONY: signoff
 SIGNOFF_STEPS := signoff-lu_bank signoff-aksu_luf flat-timing-aksu_luf scan-sim-final xprop-sim probe check-resets \
-  ir-budget check-views scan-slew hold-report power-split
+  ir-budget check-views scan-slew hold-report spare-report power-split scan-slew-selftest hold-report-selftest spare-report-selftest
 signoff:
 	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff_summary.txt; \
 	passed=0; failed=0; failures=""; \

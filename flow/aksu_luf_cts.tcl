@@ -159,7 +159,8 @@ foreach inst $stage_flops {
   set net [[$inst findITerm CLK] getNet]
   set only_stage 1
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [lsearch -exact $stage_flops [$iterm getInst]] < 0} {
+    if {[$iterm isInputSignal] && [lsearch -exact $stage_flops [$iterm getInst]] < 0
+        && ![string match spare_* [[$iterm getInst] getName]]} {
       set only_stage 0
     }
   }
