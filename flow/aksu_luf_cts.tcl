@@ -146,7 +146,7 @@ foreach pin $buffer_pins {
 # at FF, where hold binds. A lift trades a buffer for a longer wire, so a
 # lead judged at SS, where cells are slow, came out at 2 to 7 ps at FF.
 # The long path from stage 1 to stage 2 gains the same time.
-set stage_lead 30.0
+set stage_lead 40.0
 set stage_corner FF
 set stage_flops {}
 foreach inst [$block getInsts] {
@@ -168,12 +168,12 @@ foreach inst $stage_flops {
     lappend stage_leaves $net
   }
 }
-for {set round 0} {$round <= 6} {incr round} {
+for {set round 0} {$round <= 8} {incr round} {
   set register_mean [mean_clock_arrival core_clk $stage_corner]
   set arrivals [lmap inst $stage_flops {clock_arrival [string map {\\ {}} [$inst getName]]/CLK core_clk $stage_corner}]
   set lead [expr {$register_mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   puts [format "cts: operand stage 1 leads the registers by %.1f ps at %s on %d leaf nets" $lead $stage_corner [llength $stage_leaves]]
-  if {$lead >= $stage_lead - 5.0 || $round == 6} {
+  if {$lead >= $stage_lead - 5.0 || $round == 8} {
     break
   }
 
