@@ -87,6 +87,20 @@ proc mean_of {values} {
   format %9.1f [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Give the early clock arrival of a hold path's launching register, or for
+# an input port the arrival of the register that its budget refers to
+proc launch_clock_arrival {path_end} {
+  set start [get_property $path_end startpoint]
+  if {[get_property $start is_port]} {
+    return [get_property [lindex [get_property $path_end points] 0] arrival]
+  }
+  set clock_pins [get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock == 1"]
+  if {[llength $clock_pins] != 1} {
+    error "hold cells: [get_full_name $start] has [llength $clock_pins] clock pins"
+  }
+  get_property $clock_pins arrival_min_rise
+}
+
 set block [ord::get_db_block]
 set hold_cells [get_cells hold*]
 set class_cells [dict create]
@@ -106,8 +120,7 @@ foreach cell $hold_cells {
   set class [pin_class $endpoint]
   dict incr class_cells $class
   if {![dict exists $endpoint_figures $endpoint_name]} {
-    set first [lindex [get_property $path_end points] 0]
-    set launch [get_property $first arrival]
+    set launch [launch_clock_arrival $path_end]
     set capture [expr {[$path_end target_clk_delay] * 1e12}]
     dict set endpoint_figures $endpoint_name [list $launch $capture [get_property $path_end slack] \
       [get_full_name [get_property $path_end startpoint]]]
@@ -139,7 +152,7 @@ foreach class [lsort [dict keys $class_cells]] {
   lappend lines [format "%-40s %6d %6d %s %s %s %s" $class [dict get $class_cells $class] \
     [llength $launches] [mean_of $launches] [mean_of $captures] [mean_of $offsets] $worst]
 }
-lappend lines "launch and capture: mean clock arrival (ps) of the worst hold path's registers; offset: capture less launch"
+lappend lines "launch: mean early clock arrival (ps) at the launching registers of the worst hold paths, at a partition's clock pin, or at the register that an input's budget refers to; capture: mean late arrival at the capturing registers; offset: capture less launch, before common path pessimism is removed; hold ps: worst hold slack of the class's ends"
 set channel [open $report_dir/hold_cells_$corner.rpt w]
 puts $channel [join $lines "\n"]
 close $channel
