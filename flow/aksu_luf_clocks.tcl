@@ -106,30 +106,3 @@ proc repair_design_with_scan {args} {
   repair_design {*}$args
   set_case_analysis 0 $controls
 }
-
-
-# Buffer each input port that still meets logic directly
-# Repair puts a buffer behind almost every port, and may take one out again
-# on a later pass. The ports left bare, such as register file address bits,
-# get one here.
-proc buffer_bare_inputs {} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk axil_clk} || $net eq "NULL"} {
-      continue
-    }
-    set bare 0
-    foreach iterm [$net getITerms] {
-      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        set bare 1
-      }
-    }
-    if {$bare} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName]
-      incr count
-    }
-  }
-  puts "repair: $count input ports buffered"
-}

@@ -33,6 +33,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5
 repair_hold -hold_margin 5
+buffer_bare_inputs
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/6_global_route_placement.rpt
 global_route -verbose -congestion_report_file $report_dir/6_global_route_congestion.rpt

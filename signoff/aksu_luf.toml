@@ -46,7 +46,7 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 # Operand input stage
 [[timing.offset]]
 name = ["u_opnd.stage1*"]
-reason = "the stage takes opnd_in straight from the pins with a hold budget of zero, so its registers are clocked about 35 ps (SS) ahead of the mean arrival; the opnd_in budgets are timed against the mean as written"
+reason = "the stage takes opnd_in straight from the pins with a hold budget of zero, so its leaves are lifted up the tree until the registers lead the mean arrival by about 40 ps at FF, which is some 100 ps at SS; the opnd_in budgets are timed against the mean as written"
 
 # Lockup latches
 [[allow]]

@@ -40,6 +40,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Input registers
+[[timing.offset]]
+name = ["cmd_*_q*", "piv_*_q*", "xin_*_q*", "rst_n_q*"]
+reason = "every input has a hold budget of zero from the mean arrival, so the leaves of the registers that take the inputs are lifted one level up the tree, some 30 ps (FF) and 65 ps (SS) ahead of the mean; the input budgets are timed against the mean as written"
+
 # Macros
 [[macro]]
 name = "fakeram_256x64"
