@@ -791,10 +791,9 @@ a grid square within 20 um of its grid point, in x and y together.
 The grid starts at the lower left corner of the rows, and each cluster is
 centred on its grid point in the nearest row and at the nearest site that
 is clear of fixed cells and blockages, within half a pitch. Clusters also
-keep a pitch clear of the fences of the top's operand stages. The clock
-tree stage lifts the leaves that clock only stage 1, and a spare flop that
-shares such a leaf holds it down, so that the stage's inputs need hundreds
-of hold cells more. Grid squares whose free rows fill less than a quarter
+keep a pitch clear of the fences of the top's operand stages, so that
+the operand registers keep clock leaves of their own, which the clock tree
+stage lifts to clock stage 1 early. Grid squares whose free rows fill less than a quarter
 of the square get no cluster. They hold less than 100 um2 of rows, in
 strips beside an SRAM, a stream buffer or a fence, which are left to the
 neighbouring clusters. At the top, where the rows form a column 50 um

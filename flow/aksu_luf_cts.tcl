@@ -307,6 +307,15 @@ set segments {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend segments [lrange $core_order [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
 }
+# Move a lockup latch beside a flop of its segment and onto that flop's
+# clock leaf, so that its clock wire stays as short as the flop's
+proc move_lockup {latch flop} {
+  $latch setLocation {*}[$flop getLocation]
+  set clock [$latch findITerm CLK]
+  $clock disconnect
+  $clock connect [[$flop findITerm CLK] getNet]
+}
+
 set old_nets {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set lockup [$block findInst scan_lockup_$chain]
@@ -324,7 +333,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set segment [lindex $segments $nearest]
   lset segments $nearest {}
-  $lockup setLocation {*}[[lindex $segment 0] getLocation]
+  move_lockup $lockup [lindex $segment 0]
   set previous [link_scan_segment [pin_net $lockup Q] $segment old_nets]
 
   # The axil_clk flops close their chain behind a lockup latch of the core clock
@@ -336,7 +345,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       $input disconnect
       $input connect $previous
     }
-    $axil_lockup setLocation {*}[[lindex $segment end] getLocation]
+    move_lockup $axil_lockup [lindex $segment end]
     set previous [link_scan_segment [pin_net $axil_lockup Q] $axil_order old_nets]
   }
 
