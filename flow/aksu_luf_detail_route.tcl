@@ -27,9 +27,12 @@ detailed_route \
   -verbose 1
 
 # Mend the router's last markers and repair setup and hold on the
-# extracted wires, with the tool layer's own steps
+# extracted wires, with the tool layer's own steps. The flat run counts
+# the input budgets from the mean of the top's registers and read the
+# inputs' hold up to 5.6 ps worse than the top's own sign-off, so hold
+# keeps 8 ps in hand.
 set routed_setup_margin 5
-set routed_hold_margin 3
+set routed_hold_margin 8
 run_hook after_detailed_route
 
 # Count the router's faults that are left

@@ -36,7 +36,7 @@ report_corner_slack $report_dir/6_global_route_before_repair.rpt
 global_route -start_incremental
 repair_design_with_scan
 repair_timing -setup -setup_margin 5
-repair_hold -hold_margin 0 -max_buffer_percent 40
+repair_hold -hold_margin 4 -max_buffer_percent 40
 buffer_bare_inputs
 detailed_placement
 optimize_mirroring

@@ -22,8 +22,9 @@ read_extracted $build_dir/7_detail_route.spef
 report_corner_timing $report_dir/7_detail_route_before_repair
 
 # Mend what routing left and repair timing on the extracted wires, where
-# the tool layer can
-set ::routed_setup_margin 2
+# the tool layer can. The flat run read an FMA lane path 14 ps worse than
+# the partition's own timing, so setup keeps 10 ps in hand.
+set ::routed_setup_margin 10
 set ::routed_hold_margin 2
 run_hook after_detailed_route
 read_extracted $build_dir/7_detail_route.spef

@@ -31,7 +31,7 @@ set_wire_rc -clock -layer M5
 # Repair on the routed estimates, then route the changed nets again
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 10
 repair_hold -hold_margin 5
 buffer_bare_inputs
 detailed_placement
