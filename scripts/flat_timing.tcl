@@ -78,10 +78,27 @@ set ::env(SDC_FILE) $flat_dir/constraints_$label.sdc
 set channel [open $::env(SDC_FILE) w]
 puts -nonewline $channel $constraints
 close $channel
+# Read the parasitics of both levels, the partition's once for each copy,
+# before the constraints, so that the mean arrival that the port budgets
+# count from, and the partitions' offset from it, include the clock wires.
+# Read before them, the top's mean came out 125 ps early at SS, since most
+# of its latency lies in the wires of its trunks.
+proc read_flat_parasitics {} {
+  read_spef $::env(TOP_SPEF)
+  foreach bank $::banks {
+    read_spef -path $bank $::env(BANK_SPEF)
+  }
+}
+puts "flat: reading $::env(TOP_SPEF) and $::env(BANK_SPEF)"
+read_flat_parasitics
 set ::flat_reference_lines {}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+
+# Read them again, since the loads that the constraints set are timed
+# wrongly until then
+read_flat_parasitics
 
 # The partition SRAMs have one typical view for every corner, like the
 # stream buffers, so they take 10% each way. The top's constraints cannot
@@ -89,12 +106,6 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# Read the parasitics of both levels, the partition's once for each copy
-puts "flat: reading $::env(TOP_SPEF) and $::env(BANK_SPEF)"
-read_spef $::env(TOP_SPEF)
-foreach bank $banks {
-  read_spef -path $bank $::env(BANK_SPEF)
-}
 
 # Stop on any driver with loads that the files leave without parasitics
 # A driver without loads, such as an unread input port or an unused
