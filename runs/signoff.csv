@@ -3,32 +3,32 @@ aksu_luf,bench_factor_cycles,14678
 aksu_luf,bench_load_cycles,4096
 aksu_luf,bench_operand_latency_cycles,2
 aksu_luf,bench_unload_cycles,4096
-aksu_luf,cell_area_um2,3980.63
+aksu_luf,cell_area_um2,3580.6
 aksu_luf,core_area_um2,13609.1
 aksu_luf,die_area_um2,84417.5
 aksu_luf,excepted_endpoints,1470
 aksu_luf,exceptions,16
-aksu_luf,hold_slack_ns,0.010719
+aksu_luf,hold_slack_ns,0.008279
 aksu_luf,max_delays_ns,13.333
 aksu_luf,period_ns,1.111
-aksu_luf,power_mw,264.077
-aksu_luf,setup_slack_ns,0.153463
-aksu_luf,synth_cells,14054
+aksu_luf,power_mw,262.097
+aksu_luf,setup_slack_ns,0.171797
+aksu_luf,synth_cells,13984
 aksu_luf,timed_endpoints,25710
-aksu_luf,wire_length_um,412923
+aksu_luf,wire_length_um,419538
 lu_bank,bench_factor_cycles,14678
 lu_bank,bench_load_cycles,4096
 lu_bank,bench_operand_latency_cycles,2
 lu_bank,bench_unload_cycles,4096
-lu_bank,cell_area_um2,3802.29
+lu_bank,cell_area_um2,3584.1
 lu_bank,core_area_um2,16649.5
 lu_bank,die_area_um2,16929.4
 lu_bank,excepted_endpoints,0
 lu_bank,exceptions,4
-lu_bank,hold_slack_ns,0.009381
+lu_bank,hold_slack_ns,0.010515
 lu_bank,period_ns,1.111
-lu_bank,power_mw,59.6484
-lu_bank,setup_slack_ns,0.003892
+lu_bank,power_mw,59.1817
+lu_bank,setup_slack_ns,0.024779
 lu_bank,synth_cells,19909
 lu_bank,timed_endpoints,17818
-lu_bank,wire_length_um,219106
+lu_bank,wire_length_um,219977
