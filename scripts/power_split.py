@@ -66,7 +66,7 @@ def main():
     logic = figures["power_mw"] - figures["macro_power_mw"]
     lines.append(f"  SRAMs {sram_total:.2f}")
     if abs(other_macros) > 0.005:
-        lines.append(f"  other blocks {other_macros:.2f}")
+        lines.append(f"  hardened blocks at their own runs' power {other_macros:.2f}")
     lines.append(f"  logic {logic:.2f}: clock {figures['clock_power_mw']:.2f}, "
                  f"sequential {figures['sequential_power_mw']:.2f}, "
                  f"combinational {figures['combinational_power_mw']:.2f}")
