@@ -38,8 +38,8 @@ north  528       M5, M7     x 131.09 to 179.02     ``opnd_in[527:0]``
 south  528       M5, M7     x 131.09 to 179.02     ``opnd_out[527:0]``
 =====  ========  =========  =====================  =================================
 
-The pins and instances above are those of the closing layout (run 016,
-commit 209df14). The west and east pins sit on the 12 um channel between
+The pins and instances above are those of the closing layout (run 017,
+commit 097011f), whose floorplan is that of release 1.0. The west and east pins sit on the 12 um channel between
 the partitions, which carries no cells and no supply straps on M4 and M6. The operand pins
 stand over the centre column, where the bus runs through the block on M5
 and M7. Signals use M2 to M7, and M8 and M9 carry only the supply mesh.
@@ -126,26 +126,27 @@ xout_*, cand_*, sts_*                 shift  --              861 / 0
 scan_en, scan_in[3:0], scan_out[3:0]  shift  4,000 / 0       4,000 / 0
 ====================================  =====  ==============  ==============
 
-The flat timing of both levels on their extracted parasitics (run 016,
-commit 209df14) shows what
-each placement leaves. The table gives the worst setup slack at SS and the
-worst hold slack at SS or FF of the hops through each port group, in ps.
+The flat timing of both levels on their extracted parasitics (run 017,
+commit 097011f) shows what each placement leaves. The table gives the
+worst setup slack at SS and the worst hold slack at SS or FF of the hops
+through each port group, in ps, as ``scripts/hop_table.py`` writes it from
+the flat run's reports.
 
 =========  ===============  ===============  ===============  ===============
 Ports      u_bank0          u_bank1          u_bank2          u_bank3
 =========  ===============  ===============  ===============  ===============
-cmd_*      +374 / +53       +501 / +65       +498 / +58       +519 / +44
-rst_n      +468 / +97       +459 / +106      +442 / +119      +442 / +128
-xin_*      +400 / +60       +354 / +67       +309 / +50       +316 / +50
-piv_*      +346 / +68       +349 / +75       +358 / +58       +361 / +57
-xout_*     +477 / +28       +417 / +28       +378 / +32       +351 / +27
-cand_*     +258 / +28       +321 / +45       +340 / +26       +387 / +30
-sts_*      +594 / +73       +588 / +71       +599 / +74       +693 / +58
-scan_in    +466 / +55       +544 / +35       +492 / +38       +580 / +39
-scan_out   +138 / +56       +148 / +58       +165 / +64       +130 / +60
+cmd_*      +453 / +46       +510 / +37       +536 / +40       +599 / +36
+rst_n      +417 / +124      +568 / +83       +488 / +121      +669 / +67
+xin_*      +492 / +48       +497 / +36       +470 / +48       +444 / +42
+piv_*      +401 / +49       +324 / +40       +432 / +45       +418 / +47
+xout_*     +547 / +37       +547 / +41       +564 / +24       +580 / +23
+cand_*     +157 / +14       +190 / +16       +284 / +12       +294 / +14
+sts_*      +399 / +107      +395 / +111      +546 / +80       +716 / +75
+scan_in    +664 / +39       +674 / +18       +604 / +27       +648 / +18
+scan_out   +210 / +11       +222 / +12       +182 / +18       +114 / +26
 =========  ===============  ===============  ===============  ===============
 
-In shift mode the same paths have 9.1 ns or more of setup slack, and the
+In shift mode the same paths have 9.0 ns or more of setup slack, and the
 scan links 4.5 ns or more, with the hold slack of functional mode.
 
 Latencies
@@ -162,8 +163,8 @@ pivot loop, columns 0 to 15   19 cycles at every column, in each of the
 ============================  =============================================
 
 The limits are 7 cycles for a bank access, equal in all banks, and 20 for
-the pivot loop. The probe ran on 209df14 with ``make probe``, within the
-clean sign-off run (record 016).
+the pivot loop. The probe ran on 097011f with ``make probe``, within the
+clean sign-off run (record 017), and gave 6 and 19 cycles.
 
 Using the block
 ---------------
@@ -203,12 +204,14 @@ Scan is muxed-D full scan in a shift mode of its own, with both clocks at
 network, and hold ``scan_en`` and ``test_mode`` high while you shift. Top
 chain c passes chain c mod 4 of partition c div 4 and then a segment of the
 top. Lockup latches sit at each change of level and clock, so you need none
-at the block's pins. The chains are stitched after placement, so their order and
+at the block's pins. The chains are stitched after placement and ordered
+again by clock leaf once the clock tree is built, so their order and
 lengths come from the delivered netlist, and an RTL simulation shows
 ``scan_out`` tied low. In the closing layout the 16 chains hold 1,339 to
-1,412 bits each. Chain 9 is the longest, since it also carries the
-``axil_clk`` registers behind a second lockup latch. ``scan_en`` is also the test enable of every clock
-gate and has a buffer tree of its own inside the block.
+1,411 bits each. Chain 8 is the longest, since it also carries the
+``axil_clk`` registers behind a second lockup latch. The spare flops
+(``spare_*``) are on no chain. ``scan_en`` is also the test enable of
+every clock gate and has a buffer tree of its own inside the block.
 
 Power
 -----
@@ -227,15 +230,39 @@ their M6 pins.
 Level      Share   VDD drop  VSS drop  Worst point
 =========  ======  ========  ========  ===============================================
 lu_bank    0.5%    0.162%    0.162%    the SRAMs
-aksu_luf   2.5%    1.571%    1.489%    VDD over u_bank3, VSS at the column's south end
-sum        3%      1.733%    1.651%
+aksu_luf   2.5%    1.681%    1.703%    both at the column's south end
+sum        3%      1.843%    1.864%
 =========  ======  ========  ========  ===============================================
 
-The drops are static, from the sign-off runs of each level (run 016,
-commit 209df14), with each
-partition counted at its own run's power. ``make ir-budget`` adds them on
-each rail. They rest on the estimated SRAM power of 3.5 mW for each 256x64
-macro and 5 mW for each 256x128 macro, and are estimates.
+The drops are static, from the sign-off runs of each level (run 017,
+commit 097011f), with each partition counted at its own run's power.
+``make ir-budget`` adds them on each rail.
+
+The power behind these drops is the sign-off command's, at TT on the
+testbench's workload, from a simulation without cell delays, so glitch
+power is left out. For each SRAM it adds the estimate that the
+specification's limits give (3.5 mW for each 256x64 macro, 5 mW for each
+256x128 macro) to the power of the SRAM's own model, about 2.58 mW for
+each 256x64 macro on the workload. Every power and IR figure therefore
+rests on about 6.08 mW for each 256x64 macro and 7.58 mW for each 256x128
+macro, and is an estimate. ``make power-split`` splits each level's
+power so:
+
+=====================================  ========  ========
+Part (mW, run 017)                     lu_bank   aksu_luf
+=====================================  ========  ========
+SRAM models                            20.65     5.16
+SRAM estimates of the limits           28.00     10.00
+partitions, at their own runs' power   --        236.73
+logic: clock                           2.15      1.61
+logic: sequential                      4.31      3.37
+logic: combinational                   4.08      5.24
+total                                  59.18     262.10
+=====================================  ========  ========
+
+The leakage is counted within these parts: 1.04 mW in the partition, of
+which 1.03 mW is the SRAM models', and 0.27 mW at the top, of which
+0.26 mW is the stream buffers'.
 
 Hand-off figures
 ----------------
@@ -244,7 +271,7 @@ The SRAMs are abstract models (fakeram), so every figure that depends on
 their size, timing or power is an estimate. The latencies and cycle counts
 were measured in simulation, by the testbench's workload run and the
 latency probe, and the rest come from the clean sign-off run of both levels
-(record 016 in ``runs/``).
+(record 017 in ``runs/``).
 
 ===============================  ==========  ==========  ==========  ========
 Figure                           Budget      Measured    Limit       Estimate
@@ -255,8 +282,8 @@ load_cycles                      4,096       4,096       4,096       yes
 factor_cycles                    14,776      14,678      21,000      yes
 unload_cycles                    4,096       4,096       4,096       yes
 operand_latency_cycles           2           2           2           no
-static IR drop, VDD              2.5 + 0.5%  1.733%      3%          yes
-static IR drop, VSS              2.5 + 0.5%  1.651%      3%          yes
+static IR drop, VDD              2.5 + 0.5%  1.843%      3%          yes
+static IR drop, VSS              2.5 + 0.5%  1.864%      3%          yes
 SLVT share, each level           25%         0%          25%         no
 ===============================  ==========  ==========  ==========  ========
 
@@ -584,6 +611,21 @@ fails with a line that the moved view no longer gives::
 Not checked: the pin capacitances, transitions and limits of either level,
 index points other than the check's, loads above 20 fF, the hold that the
 timing model writes, and sign-off's own timing of the extracted layouts.
+
+In the clean sign-off run of release 1.1 (record 017, commit 097011f) the
+partition's views pass at SS, TT and FF, and the tile's fail on one figure
+at each corner, which stands in ``signoff/pending``::
+
+  FAIL SS ld_data[120] setup fall at clock slew 0 ps, data slew 40 ps:
+  view 73.1 ps, extracted 69.4 ps, difference +3.7 ps, tolerance 3.0 ps
+  FAIL FF ld_data[120] setup rise at clock slew 0 ps, data slew 40 ps:
+  view 74.9 ps, extracted 71.8 ps, difference +3.2 ps, tolerance 3.0 ps
+
+Both points are index points of the table, which the abstract wrote from
+the timed layout, so the two sessions read the same path 3 ps apart. The
+layout tool's crosstalk windows depend on what was timed before them
+(``tools/README.rst``), which is the likely cause; it was not established.
+The view is on the pessimistic side at both corners.
 
 Constraints
 ~~~~~~~~~~~

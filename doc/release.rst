@@ -1,5 +1,114 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 rebuilds the layout of the frozen RTL (commit 1568e9f) with the
+hold cells recovered at their cause and with spare cells for metal-only
+changes (record 017 in ``runs/``). No limit, budget, margin or outline
+changed. It is the layout of commit 097011f, which one
+``make signoff THREADS=8`` built from an empty build folder in a clean
+clone: SIGNOFF PASS at ``lu_bank`` (28 checks) and ``aksu_luf`` (29). The
+run counted 15 steps passed and 1 failed: the view check fails on one
+figure of the tile's views at each corner (the setup of ``ld_data[120]`` at
+one index point, 3.7 ps at SS and 3.2 ps at FF over the layout's, against
+a tolerance of 3 ps, with the view on the pessimistic side). Like release
+1.0 it is not signed off in full: that item and the top's global route,
+which still leaves a few tracks of overflow, stand in
+``signoff/pending``; detailed routing is clean.
+
+==========================================  ==============  ==============
+Figure                                      Release 1.1     Release 1.0
+==========================================  ==============  ==============
+hold cells, top                             201             7,583
+hold cells, partition                       786             3,455
+spare cells, top and partition              297 and 220     none
+placed cells, top                           21,563          27,850
+placed cells, partition                     23,356          25,812
+cell area, top (um2)                        3,580.6         3,980.6
+cell area, partition (um2)                  3,584.1         3,802.3
+partition setup at SS, hold at FF (ps)      +24.8, +10.5    +3.9, +9.4
+top setup at SS, hold at FF (ps)            +171.8, +8.3    +153.5, +10.7
+flat setup at SS, hold (ps)                 +7.6, +2.7      +33.2, +2.6
+flat hops, setup and hold (ps)              +114.3, +10.6   +130.1, +26.4
+power, partition at TT (mW)                 59.18           59.65
+power, top with four partitions (mW)        262.10          264.08
+IR drop VDD and VSS, both levels (%)        1.843, 1.864    1.733, 1.651
+global route overflow, top (tracks)         3, 5, 12        11, 24, 16
+==========================================  ==============  ==============
+
+The overflow is given before repair, after repair and in the detailed
+route stage's own route. The 1.0 flat hold is from record 016, whose flat
+run read the parasitics after the port reference was chosen (record 017).
+Every figure rests on the abstract SRAM models and is an estimate.
+
+What changed
+~~~~~~~~~~~~
+
+- Hold repair pads only the ends that miss its margin, in every stage.
+- The scan chains are ordered by clock leaf after the clock tree at both
+  levels, with the partition's chains ending at the flops nearest their
+  ports, and the moved lockup latches on their neighbours' leaves.
+- The tree stage repairs hold only where it misses by more than 10 ps,
+  and the global route stage takes the rest.
+- Operand stage 1 is led at FF, and the partition's input registers one
+  tree level early; both are listed as clocked apart in the sign-off
+  configurations.
+- The partition's repair keeps 10 ps of setup, and the top's 4 ps and 8 ps
+  of hold, for the flat run.
+- Spare cell clusters at both levels, with their report
+  (``make spare-report``).
+- ``make hold-report`` and ``make power-split``; the view check also covers
+  the tile's own views and the partition's TT view, and the views take
+  their late, hold and clock tree path tables from the timed layout.
+- The flat timing reads the parasitics before the constraints.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run --release`` was run on the databases of the clean run, one
+level after the other, with commit 097011f checked out in the same clone.
+Both pass::
+
+  SIGNOFF PASS lu_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS aksu_luf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``make handoff`` then collected 52 files from the same build, and
+``make handoff-check`` passed. The lock check does not apply in a clone
+that stands apart from the locked limits; in the working checkout it
+passes.
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+Every check of the sign-off command at both levels, in the clean run; the
+flat timing of both levels in both modes at SS and FF; the scan shift
+through all 16 chains on the sign-off netlists; the four-state reset
+simulation; the latency probe; the reset structure check; the IR budget;
+the view check of both levels (partition SS, TT and FF, which pass, and
+tile SS and FF, which fail on one figure each);
+the scan-enable slew; the hold report, the spare report and the power
+split; the selftests of the slew, hold and spare reports; ``make handoff``
+and its check; CI in a clean clone with an empty home folder.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs are abstract models, so their timing, power and layout are
+estimates, and their cells are empty in the GDS. There is no metal density
+fill and no second routing seed. At its grid points the view check now
+compares late, hold and clock tree path figures that the abstracts wrote
+from the same timing, so there it tests how the tables are written and
+read; the early clock-to-output, the transitions and the points between
+the grid points are compared against the layout or left unchecked as the
+integration notes list. The spare cells were checked for presence, ties
+and place, not used in a trial change. The flow still repairs hold with
+both corners loaded and one port reference, so some input registers keep
+hold cells that the sign-off timer would not ask for.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is not signed off in full: the sign-off command gives SIGNOFF
 PASS at both levels, but one item, the top's global route overflow, stays
@@ -15,7 +124,7 @@ checksums as the clean run's. A rebuild on any of them therefore gives the
 same views, and the stages that follow them the same layout.
 
 Figures
--------
+~~~~~~~
 
 =================================  ==========================================
 Source                             Figures
@@ -33,7 +142,7 @@ latency probe and testbench        cycle counts and latencies
 =================================  ==========================================
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 ``signoff run --release`` was run on the databases of the clean run, one
 level after the other, with commit b30674b checked out in the same clone.
@@ -42,11 +151,11 @@ Both pass::
   SIGNOFF PASS lu_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS aksu_luf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The lock check is not applicable in a clone outside the project's shared
-folder. In the working checkout it passes at both levels.
+The lock check does not apply in a clone that stands apart from the
+locked limits. In the working checkout it passes at both levels.
 
 What was checked
-----------------
+~~~~~~~~~~~~~~~~
 
 Every check of the sign-off command at both levels, in the clean run; the
 flat timing of both levels on their extracted parasitics in both modes at SS
@@ -57,7 +166,7 @@ views; the slew of the scan-enable and test-mode trees; ``make handoff``
 and its manifest; CI in a clean clone with an empty home folder.
 
 What was not checked
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The SRAMs are abstract models, so their timing, power and layout are
 estimates, and their cells are empty in the GDS. There is no metal density

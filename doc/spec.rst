@@ -805,12 +805,12 @@ stitching, and the incremental placement then moves the logic around them.
 Level       Grid points  Under a         Clusters  Cells  Share of placed
                          quarter free                     cells
 ==========  ===========  ==============  ========  =====  ==================
-lu_bank     36           16              20        220    0.9% of 25,505
-aksu_luf    42           15              27        297    1.1% of 26,423
+lu_bank     36           16              20        220    0.9% of 23,356
+aksu_luf    42           15              27        297    1.4% of 21,563
 ==========  ===========  ==============  ========  =====  ==================
 
-The placed cell counts are those of the detailed route stage in the flow
-run of commit eea5762. The grid and the clusters follow from the floorplan
+The placed cell counts are those of the clean sign-off run of release 1.1
+(record 017, commit 097011f). The grid and the clusters follow from the floorplan
 alone. Global placement writes the placed clusters to
 ``build/LEVEL/spare_cells.tsv``. ``make spare-report-LEVEL`` checks the
 final layout against it and fails where a spare is missing, has another

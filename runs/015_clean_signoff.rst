@@ -53,8 +53,8 @@ Partition
   mutants all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
   mutants control 75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
 
-The lock check is not applicable in a clone outside the project's shared
-folder, where the locked limits cannot be found. In the working checkout it
+The lock check is not applicable in a clone that stands apart from the
+locked limits, which it cannot find there. In the working checkout it
 passes at both levels.
 
 Top

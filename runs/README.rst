@@ -34,6 +34,10 @@ Run  Commit   Stage reached        WNS     TNS    Hold   Overflow   DRC  Cells  
 016  209df14  top sign-off         +153.5  0      +10.7  11 (GR)    0    27,850  84,418 (die)   016
 016  209df14  flat, routed         +33.2   0      +2.6   --         --   --      --             016
 016  209df14  release runs         +3.9    0      +9.4   11 (GR)    0    --      --             016
+017  097011f  partition sign-off   +24.8   0      +10.5  0          0    23,356  16,929 (die)   017
+017  097011f  top sign-off         +171.8  0      +8.3   3 (GR)     0    21,563  84,418 (die)   017
+017  097011f  flat, routed         +7.6    0      +2.7   --         --   --      --             017
+017  097011f  release runs         +24.8   0      +10.5  3 (GR)     0    --      --             017
 ===  =======  ===================  ======  =====  =====  =========  ===  ======  =============  ======
 
 RTL freeze

@@ -10,42 +10,45 @@ the AXI4-Lite register file and the tile's two-stage operand bus.
 
 ![Routed top level](doc/images/aksu_luf_routed.png)
 
-The picture shows the routed top of the closing run without its wires: the
+The picture shows the routed top of release 1.1 without its wires: the
 four partitions in the quadrants, the stream buffers at the ends of the
 centre column and the top's cells between them. The routed partition is
 `doc/images/lu_bank_routed.png`.
 
 ## Targets and results
 
-Every figure below comes from one `make signoff` in a clean checkout of
-commit 209df14 (record 016 in `runs/`), where the testbench and the latency
-probe also measured the cycle counts and latencies in simulation. The
-scan-enable slew was measured by `make scan-slew`, added in commit 55778f7,
-on that run's databases. Figures that rest on the abstract SRAM models are
+Every figure of release 1.1 below comes from one `make signoff THREADS=8`
+in a clean checkout of commit 097011f (record 017 in `runs/`), where
+the testbench and the latency probe also measured the cycle counts and
+latencies in simulation. The release 1.0 column comes from record 016
+(commit 209df14). Figures that rest on the abstract SRAM models are
 estimates.
 
-| Target | Limit | Result | Run |
+| Target | Limit | Release 1.1 | Release 1.0 |
 |---|---|---|---|
-| `lu_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 016 |
-| `aksu_luf` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 016 |
-| `lu_bank` setup at SS, hold at FF (estimate) | 0 or more | +3.9 ps, +9.4 ps | 016 |
-| `aksu_luf` setup at SS, hold at FF (estimate) | 0 or more | +153.5 ps, +10.7 ps | 016 |
-| flat timing of both levels, setup at SS, hold (estimate) | 0 or more | setup +33.2 ps, hold +2.6 ps over both modes; hops +130.1 ps and +26.4 ps | 016 |
-| static IR drop, VDD and VSS (estimate) | 0.5% in `lu_bank`, 2.5% at the top, 3% in all | VDD 0.16% + 1.57% = 1.73%, VSS 0.16% + 1.49% = 1.65% | 016 |
-| scan-enable slew at SS | at most 320 ps | top 144.1 ps at the worst of 5,998 pins, `lu_bank` 220.3 ps at the worst of 4,395 | 016 |
-| global route overflow at the top | 0 | 11 tracks, open (`signoff/pending`) | 016 |
-| factor_cycles | at most 21,000 | 14,678 | testbench workload run |
-| load_cycles, unload_cycles | 4,096 | 4,096 and 4,096 | testbench workload run |
-| operand bus latency | exactly 2 | 2 in every run | testbench, every run |
-| bank access | at most 7, equal in all banks | 6 in each of the four banks | latency probe |
-| pivot loop | at most 20 | 19 at every column | latency probe |
-| die outline | 84,418 um2 at the top, 16,930 um2 a partition | 84,417.5 and 16,929.4 um2 | 016 |
-| cells (estimate) | about 21,000 a partition, 99,000 in all | 19,904 a partition and 93,652 in all at synthesis; placed, 25,812 a partition and 27,850 at the top | 016 |
-| SLVT share | at most 25% at each level | 0% at both | 016 |
-| scan shift through every chain | all 16 chains | 16 of 16 pass on the sign-off netlists | 016 |
-| coverage of lines and branches | at least 90% | 100% at both levels | 016 |
-| mutants (all modules, control) | 85%, 70% | `lu_bank` 96.7%, 75%; `aksu_luf` 96.7%, 95% | 016, record 012 |
-| partition views against the extracted partition | within 3 ps or 2% | pass at SS and FF; largest difference 2.2 ps (clock tree path at FF) | 016, record 013 |
+| `lu_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
+| `aksu_luf` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| `lu_bank` setup at SS, hold at FF (estimate) | 0 or more | +24.8 ps, +10.5 ps | +3.9 ps, +9.4 ps |
+| `aksu_luf` setup at SS, hold at FF (estimate) | 0 or more | +171.8 ps, +8.3 ps | +153.5 ps, +10.7 ps |
+| flat timing of both levels, setup at SS, hold (estimate) | 0 or more | setup +7.6 ps, hold +2.7 ps over both modes; hops +114.3 ps and +10.6 ps | setup +33.2 ps, hold +2.6 ps; hops +130.1 ps and +26.4 ps |
+| hold cells | at most half of release 1.0's: 3,790 at the top, 1,727 a partition | 201 at the top, 786 a partition | 7,583 and 3,455 |
+| spare cells | about 1% of each level's cells | 297 at the top, 220 a partition, all intact | none |
+| static IR drop, VDD and VSS (estimate) | 0.5% in `lu_bank`, 2.5% at the top, 3% in all | VDD 0.16% + 1.68% = 1.84%, VSS 0.16% + 1.70% = 1.86% | VDD 0.16% + 1.57% = 1.73%, VSS 0.16% + 1.49% = 1.65% |
+| power at TT on the workload (estimate) | none | 262.1 mW with four partitions of 59.18 mW; SRAMs 48.65 mW of each partition (20.65 from their models, 28.00 from the estimate), logic 10.53 mW (`make power-split`) | 264.1 mW with four partitions of 59.65 mW |
+| scan-enable slew at SS | at most 320 ps | top 144.3 ps at the worst of 5,993 pins, `lu_bank` 208.5 ps at the worst of 4,396 | 144.1 ps and 220.3 ps |
+| global route overflow at the top | 0 | 3 tracks, open (`signoff/pending`) | 11 tracks |
+| factor_cycles | at most 21,000 | 14,678 | 14,678 |
+| load_cycles, unload_cycles | 4,096 | 4,096 and 4,096 | same |
+| operand bus latency | exactly 2 | 2 in every run | same |
+| bank access | at most 7, equal in all banks | 6 in each of the four banks | same |
+| pivot loop | at most 20 | 19 at every column | same |
+| die outline | 84,418 um2 at the top, 16,930 um2 a partition | 84,417.5 and 16,929.4 um2 | same |
+| cells (estimate) | about 21,000 a partition, 99,000 in all | 19,904 a partition and 93,582 in all at synthesis; placed, 23,356 a partition and 21,563 at the top | 19,904 a partition and 93,652 in all at synthesis; placed, 25,812 a partition and 27,850 at the top |
+| SLVT share | at most 25% at each level | 0% at both | 0% at both |
+| scan shift through every chain | all 16 chains | 16 of 16 pass on the sign-off netlists; 1,339 to 1,411 bits a chain | 16 of 16 |
+| coverage of lines and branches | at least 90% | 100% at both levels | same |
+| mutants (all modules, control) | 85%, 70% | `lu_bank` 96.7%, 75%; `aksu_luf` 96.7%, 95% | same |
+| timing views against the extracted layouts | within 3 ps or 2% | pass at the partition's SS, TT and FF; the tile's SS and FF views fail on one figure each (`ld_data[120]` setup, 3.7 and 3.2 ps), open (`signoff/pending`) | partition SS and FF only |
 
 ## Status
 
@@ -59,26 +62,33 @@ testbench, with a core reset at a column's end that kills the lane-tag
 mutants; unit benches, the latency probe, the reset structure check, the
 four-state reset simulation and the scan shift simulation; both levels from
 synthesis to GDS; the top's bump rows and supply mesh, its scan-enable
-tree, the partitions' clock latency in their views, the partition's views
-written from its timed layout and checked against it, and the flat timing
-of both levels; the hand-off views (`make handoff`) and the integration
-notes.
+tree, the partitions' clock latency in their views, the views of both
+levels written from their timed layouts and checked against them (the
+tile's with the open item below), and the flat timing of both levels; the hold cells recovered at their cause and
+the spare cells (release 1.1, record 017); the hand-off views
+(`make handoff`) and the integration notes.
 
-Open, with its figure in `signoff/pending`: the top's global route leaves
-11 tracks of overflow, one track at a time on gcell edges that have free
-tracks (detailed routing is clean). With that item open, release 1.0 is not
-signed off in full: the sign-off command gives SIGNOFF PASS at both levels,
-but the closure's goal of a global route without overflow is not met. Mutant survivors that no sequence at
-the ports can reach are listed with their reasons in record 012.
+Open, with their figures in `signoff/pending`: the top's global route
+leaves 3 tracks of overflow before repair (5 after it, 12 in the detailed
+route stage's own route), one track at a time on gcell edges that have
+free tracks, and detailed routing is clean; and the view check finds the
+tile's setup of `ld_data[120]` at one index point 3.7 ps (SS) and 3.2 ps
+(FF) above the layout's, over the 3 ps tolerance, with the view on the
+pessimistic side. With these items open, release 1.1 is not signed off in
+full: the sign-off command gives SIGNOFF PASS at both levels, but the
+closure's goal of a global route without overflow and the view check are
+not met. Mutant survivors that no sequence at the ports can reach are listed with
+their reasons in record 012.
 
 Both levels give SIGNOFF PASS in one clean `make signoff` on commit
-209df14, and every step of it passes: the flat timing, the scan shift, the
-four-state reset simulation, the latency probe, the reset structure check,
-the IR budget and the view check. The top's global route does not reach
-zero overflow; that is listed above and in `signoff/pending`. The release
-runs of the sign-off command (`signoff run --release`) give SIGNOFF PASS at
-both levels on the clean run's databases. Release 1.0, its commit, its runs
-and what was and was not checked are described in `doc/release.rst`.
+097011f, which counted 15 steps passed and 1 failed: the flat timing, the
+scan shift, the four-state reset simulation, the latency probe, the reset
+structure check, the IR budget, the scan-enable slew, the hold and spare
+reports with their selftests, and the power split pass, and the view
+check fails on the tile's one figure above. The release runs
+of the sign-off command (`signoff run --release`) give SIGNOFF PASS at both
+levels on the clean run's databases. Releases 1.1 and 1.0, their commits,
+runs and what was and was not checked are described in `doc/release.rst`.
 
 ## Running
 
@@ -95,9 +105,11 @@ and the testbench with coverage and mutants at both levels.
 `make signoff THREADS=8` builds both levels from an empty build folder to
 GDS, runs the sign-off command on each, and then the flat timing, the scan
 shift on the sign-off netlists, the four-state reset simulation, the latency
-probe, the reset structure check, the IR budget of both levels and the view
-check, and ends with its own count. `make scan-slew` reads the worst slew
-of the scan-enable and test-mode trees of both routed levels. The thread count is part of the
+probe, the reset structure check, the IR budget of both levels, the view
+check of both levels, the scan-enable slew, the hold cell report
+(`make hold-report`), the spare cell report (`make spare-report`), the
+selftests of those three reports and the power split (`make power-split`),
+and ends with its own count. The thread count is part of the
 result: the runs repeat exactly at the same count. `make handoff` then
 collects the views that chip integration takes (`doc/integration.rst`,
 section Hand-off views). Build results go to `build/`, which is never
@@ -118,9 +130,9 @@ OpenROAD, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in
 | `model/` | bit-exact reference model, its test and the case generator |
 | `tests/` | generated cases, unit and bring-up benches, bound checkers, latency probe, scan and reset simulations, inputs of the project's checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, GDS, abstract, view check and hand-off scripts, and make fragments |
+| `flow/` | floorplan, grid, scan, spare cells, placement, clock tree, routing, GDS, abstract, view check and hand-off scripts, and make fragments |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks, flat timing, the hand-off manifest and the layout picture |
+| `scripts/` | the project's own checks and reports (views, IR budget, hold cells, spare cells, scan-enable slew, power split), flat timing and its hop table, the hand-off manifest and the layout picture |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, review table, integration notes, release notes |
 | `runs/` | table of runs, records of runs that decided something, and the sign-off record |
