@@ -322,7 +322,14 @@ Not done
   1.703%, both now at the column's south end. The cause was not analysed.
 - The top's spare cells are 1.4% of its placed cells, since its cell count
   fell by a quarter after the clusters were sized.
-- The spare cells were not used in a trial metal change.
+- The spare cells were not used in a trial metal change. Their own effect
+  was compared only in flow runs with and without them on a working state:
+  the top's setup at SS fell from 66.8 to 39.0 ps there, the first global
+  route's overflow rose from 21 to 31 tracks, and one partition scan input
+  missed hold by 10.3 ps in the flow before the routed repair. The
+  release's sign-off figures hold the spares and every other change
+  together, so the spares' share of the top's IR rise was not separated.
+  The constraints, and so the port budgets, did not change.
 - Intermediate figures of the sections above come from flow runs of
   working states between the commits of this release, each named by what
   it changed; only the final layout is at a commit.
