@@ -192,22 +192,43 @@ proc ::view_tables::characterize {lines clock_port late_derate spef} {
   ::boundary::inputs_at_edge $clock $data_inputs 0
   puts "view tables: timed the outputs"
 
-  # Time the setup and hold of the inputs, all from an edge at zero. Every
-  # input takes the slew of the same place in its own list at once.
+  # Time the setup and hold of the inputs, all from an edge at zero. The
+  # slews that every input's list holds are timed first, every input at the
+  # same slew, as the view check times them. A tile input whose list had an
+  # extra point was timed with its neighbours one point further on, and its
+  # setup came out 3.7 ps above the check's. The points that some lists
+  # lack follow, each input taking the next of its own.
   # The timing is settled once the input delays are set, before any figure
-  set steps [longest $input_points]
+  set common [lindex [dict values $input_points] 0]
+  dict for {pin data_slews} $input_points {
+    set common [lmap slew $common {expr {[lsearch -exact -real $data_slews $slew] >= 0 ? $slew : [continue]}}]
+  }
+  set steps {}
+  foreach slew $common {
+    lappend steps [dict map {pin data_slews} $input_points {set slew}]
+  }
+  set leftovers [dict map {pin data_slews} $input_points {
+    lmap slew $data_slews {expr {[lsearch -exact -real $common $slew] < 0 ? $slew : [continue]}}
+  }]
+  for {set index 0} {$index < [longest $leftovers]} {incr index} {
+    lappend steps [dict map {pin data_slews} $leftovers {
+      expr {[llength $data_slews] ? [lindex $data_slews [expr {min($index, [llength $data_slews] - 1)}]] : [lindex $common end]}
+    }]
+  }
   foreach clock_slew $input_clock_slews {
     set_input_transition $clock_slew [get_ports $clock_port]
-    for {set step 0} {$step < $steps} {incr step} {
-      dict for {pin data_slews} $input_points {
-        set_input_transition [lindex $data_slews [expr {min($step, [llength $data_slews] - 1)}]] [get_ports $pin]
+    set timed [dict create]
+    foreach step $steps {
+      dict for {pin data_slew} $step {
+        set_input_transition $data_slew [get_ports $pin]
       }
       set slacks [::boundary::input_slacks $clock $data_inputs {max min}]
       dict for {pin data_slews} $input_points {
-        if {$step >= [llength $data_slews]} {
+        set data_slew [dict get $step $pin]
+        if {[lsearch -exact -real $data_slews $data_slew] < 0 || [dict exists $timed $pin $data_slew]} {
           continue
         }
-        set data_slew [lindex $data_slews $step]
+        dict set timed $pin $data_slew 1
         foreach edge {rise fall} table {rise_constraint fall_constraint} {
           if {[dict exists $input_kinds $pin setup]} {
             set slack [dict get $slacks $pin max $edge]
