@@ -613,19 +613,24 @@ index points other than the check's, loads above 20 fF, the hold that the
 timing model writes, and sign-off's own timing of the extracted layouts.
 
 In the clean sign-off run of release 1.1 (record 017, commit 097011f) the
-partition's views pass at SS, TT and FF, and the tile's fail on one figure
-at each corner, which stands in ``signoff/pending``::
+partition's views passed at SS, TT and FF, and the tile's failed on one
+figure at each corner::
 
   FAIL SS ld_data[120] setup fall at clock slew 0 ps, data slew 40 ps:
   view 73.1 ps, extracted 69.4 ps, difference +3.7 ps, tolerance 3.0 ps
   FAIL FF ld_data[120] setup rise at clock slew 0 ps, data slew 40 ps:
   view 74.9 ps, extracted 71.8 ps, difference +3.2 ps, tolerance 3.0 ps
 
-Both points are index points of the table, which the abstract wrote from
-the timed layout, so the two sessions read the same path 3 ps apart. The
-layout tool's crosstalk windows depend on what was timed before them
-(``tools/README.rst``), which is the likely cause; it was not established.
-The view is on the pessimistic side at both corners.
+The writer timed every input at the same place of its own list of data
+slews at once. The list of ``ld_data[120]`` holds an extra point at 2.8 ps,
+so it was timed at 40 ps while its neighbours stood at 80 ps, and their
+later edges put its setup up. The check times every input at the same
+slew. The writer now times the slews that every input's list holds with all
+inputs at the same slew first, and then the points that some lists lack
+(commit 4f69314). The partition's views came out byte-identical, and on
+the clean run's databases the check passes at all five parts, with the
+tile's setup at -1.29 to +0.57 ps (SS) and -1.14 to +0.30 ps (FF), and its
+selftest passes.
 
 Constraints
 ~~~~~~~~~~~

@@ -10,13 +10,17 @@ changes (record 017 in ``runs/``). No limit, budget, margin or outline
 changed. It is the layout of commit 097011f, which one
 ``make signoff THREADS=8`` built from an empty build folder in a clean
 clone: SIGNOFF PASS at ``lu_bank`` (28 checks) and ``aksu_luf`` (29). The
-run counted 15 steps passed and 1 failed: the view check fails on one
+run counted 15 steps passed and 1 failed: the view check failed on one
 figure of the tile's views at each corner (the setup of ``ld_data[120]`` at
 one index point, 3.7 ps at SS and 3.2 ps at FF over the layout's, against
-a tolerance of 3 ps, with the view on the pessimistic side). Like release
-1.0 it is not signed off in full: that item and the top's global route,
-which still leaves a few tracks of overflow, stand in
-``signoff/pending``; detailed routing is clean.
+a tolerance of 3 ps). Commit 4f69314 mends the view writer; the partition's
+views come out byte-identical, so neither layout changes, and
+``make check-views`` and its selftest pass on the clean run's databases at
+that commit, which is release 1.1's commit for the views and the hand-off.
+The whole ``make signoff`` was not run again on it. Like release 1.0 it is
+not signed off in full, because the top's global route still leaves a few
+tracks of overflow, listed in ``signoff/pending``; detailed routing is
+clean.
 
 ==========================================  ==============  ==============
 Figure                                      Release 1.1     Release 1.0
@@ -63,6 +67,8 @@ What changed
   the tile's own views and the partition's TT view, and the views take
   their late, hold and clock tree path tables from the timed layout.
 - The flat timing reads the parasitics before the constraints.
+- The view writer times the data slews that every input's list holds with
+  all inputs at the same slew (commit 4f69314, after the clean run).
 
 Release runs
 ~~~~~~~~~~~~
@@ -75,7 +81,8 @@ Both pass::
   SIGNOFF PASS aksu_luf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 ``make handoff`` then collected 52 files from the same build, and
-``make handoff-check`` passed. The lock check does not apply in a clone
+``make handoff-check`` passed, first at 097011f and again at 4f69314 with
+the mended tile views. The lock check does not apply in a clone
 that stands apart from the locked limits; in the working checkout it
 passes.
 
@@ -86,8 +93,8 @@ Every check of the sign-off command at both levels, in the clean run; the
 flat timing of both levels in both modes at SS and FF; the scan shift
 through all 16 chains on the sign-off netlists; the four-state reset
 simulation; the latency probe; the reset structure check; the IR budget;
-the view check of both levels (partition SS, TT and FF, which pass, and
-tile SS and FF, which fail on one figure each);
+the view check of both levels (partition SS, TT and FF, and tile SS and
+FF; the tile's on commit 4f69314, see above);
 the scan-enable slew; the hold report, the spare report and the power
 split; the selftests of the slew, hold and spare reports; ``make handoff``
 and its check; CI in a clean clone with an empty home folder.

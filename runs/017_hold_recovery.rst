@@ -287,9 +287,15 @@ empty build folder, ended with ``15 passed, 1 failed``::
 
 The record check passed at both levels against ``runs/signoff.csv``,
 which the runs of the same layout before it had written. The failed step
-is the view check of the tile, on one figure at each corner; it stands in
-``signoff/pending`` with its figures, and the integration notes (section
-View check) describe it. The partition's views pass at SS, TT and FF. The
+is the view check of the tile, on one figure at each corner. The view
+writer had timed every input at the same place of its own list of data
+slews, and the list of ``ld_data[120]`` holds an extra point, so it was
+timed at 40 ps with its neighbours at 80 ps. Commit 4f69314 times the slews
+that every list holds with all inputs at the same slew. On the clean run's
+databases the partition's views came out byte-identical, so no stage of
+either layout changes, and ``make check-views`` passes at all five parts
+and its selftest passes, at that commit. The whole ``make signoff`` was not
+run again on it. The partition's views pass at SS, TT and FF. The
 scan shift passed through all 16 chains on the sign-off netlists, 1,339 to
 1,411 bits each.
 

@@ -48,7 +48,7 @@ estimates.
 | scan shift through every chain | all 16 chains | 16 of 16 pass on the sign-off netlists; 1,339 to 1,411 bits a chain | 16 of 16 |
 | coverage of lines and branches | at least 90% | 100% at both levels | same |
 | mutants (all modules, control) | 85%, 70% | `lu_bank` 96.7%, 75%; `aksu_luf` 96.7%, 95% | same |
-| timing views against the extracted layouts | within 3 ps or 2% | pass at the partition's SS, TT and FF; the tile's SS and FF views fail on one figure each (`ld_data[120]` setup, 3.7 and 3.2 ps), open (`signoff/pending`) | partition SS and FF only |
+| timing views against the extracted layouts | within 3 ps or 2% | pass at the partition's SS, TT and FF and the tile's SS and FF, on commit 4f69314 with the clean run's databases; the clean run itself failed on one tile figure, mended in that commit | partition SS and FF only |
 
 ## Status
 
@@ -63,29 +63,32 @@ mutants; unit benches, the latency probe, the reset structure check, the
 four-state reset simulation and the scan shift simulation; both levels from
 synthesis to GDS; the top's bump rows and supply mesh, its scan-enable
 tree, the partitions' clock latency in their views, the views of both
-levels written from their timed layouts and checked against them (the
-tile's with the open item below), and the flat timing of both levels; the hold cells recovered at their cause and
+levels written from their timed layouts and checked against them, and the
+flat timing of both levels; the hold cells recovered at their cause and
 the spare cells (release 1.1, record 017); the hand-off views
 (`make handoff`) and the integration notes.
 
-Open, with their figures in `signoff/pending`: the top's global route
-leaves 3 tracks of overflow before repair (5 after it, 12 in the detailed
-route stage's own route), one track at a time on gcell edges that have
-free tracks, and detailed routing is clean; and the view check finds the
-tile's setup of `ld_data[120]` at one index point 3.7 ps (SS) and 3.2 ps
-(FF) above the layout's, over the 3 ps tolerance, with the view on the
-pessimistic side. With these items open, release 1.1 is not signed off in
-full: the sign-off command gives SIGNOFF PASS at both levels, but the
-closure's goal of a global route without overflow and the view check are
-not met. Mutant survivors that no sequence at the ports can reach are listed with
+Open, with its figure in `signoff/pending`: the top's global route leaves
+3 tracks of overflow before repair (5 after it, 12 in the detailed route
+stage's own route), one track at a time on gcell edges that have free
+tracks; detailed routing is clean. With that item open, release 1.1 is not
+signed off in full: the sign-off command gives SIGNOFF PASS at both levels,
+but the closure's goal of a global route without overflow is not met.
+Mutant survivors that no sequence at the ports can reach are listed with
 their reasons in record 012.
 
 Both levels give SIGNOFF PASS in one clean `make signoff` on commit
 097011f, which counted 15 steps passed and 1 failed: the flat timing, the
 scan shift, the four-state reset simulation, the latency probe, the reset
 structure check, the IR budget, the scan-enable slew, the hold and spare
-reports with their selftests, and the power split pass, and the view
-check fails on the tile's one figure above. The release runs
+reports with their selftests, and the power split passed, and the view
+check failed on one figure of the tile's views at each corner (the setup
+of `ld_data[120]` at one index point, 3.7 ps at SS and 3.2 ps at FF over
+the layout's). Commit 4f69314 mends the view writer, which had timed that
+input with its neighbours at other slews. Its partition views are
+byte-identical to the clean run's, so no stage of either layout changes,
+and `make check-views` and its selftest pass on the clean run's databases
+at that commit; the whole `make signoff` was not run again on it. The release runs
 of the sign-off command (`signoff run --release`) give SIGNOFF PASS at both
 levels on the clean run's databases. Releases 1.1 and 1.0, their commits,
 runs and what was and was not checked are described in `doc/release.rst`.
