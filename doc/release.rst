@@ -17,7 +17,10 @@ a tolerance of 3 ps). Commit 4f69314 mends the view writer; the partition's
 views come out byte-identical, so neither layout changes, and
 ``make check-views`` and its selftest pass on the clean run's databases at
 that commit, which is release 1.1's commit for the views and the hand-off.
-The whole ``make signoff`` was not run again on it. Like release 1.0 it is
+A second clean ``make signoff THREADS=8`` on commit 98a3a71, which holds
+the mended writer, gave the same figures at both levels and ended with 16
+steps passed and none failed. CI (``.ci/run`` with an empty home folder)
+passed on 98a3a71 with 19 checks. Like release 1.0 it is
 not signed off in full, because the top's global route still leaves a few
 tracks of overflow, listed in ``signoff/pending``; detailed routing is
 clean.

@@ -294,8 +294,11 @@ timed at 40 ps with its neighbours at 80 ps. Commit 4f69314 times the slews
 that every list holds with all inputs at the same slew. On the clean run's
 databases the partition's views came out byte-identical, so no stage of
 either layout changes, and ``make check-views`` passes at all five parts
-and its selftest passes, at that commit. The whole ``make signoff`` was not
-run again on it. The partition's views pass at SS, TT and FF. The
+and its selftest passes, at that commit. A second clean
+``make signoff THREADS=8`` on commit 98a3a71, which holds the mended writer
+and the documents, gave the same sign-off figures at both levels and ended
+with ``16 passed, 0 failed``. ``.ci/run`` passed on 98a3a71 with
+``19 passed, 0 failed``. The partition's views pass at SS, TT and FF. The
 scan shift passed through all 16 chains on the sign-off netlists, 1,339 to
 1,411 bits each.
 

@@ -48,7 +48,7 @@ estimates.
 | scan shift through every chain | all 16 chains | 16 of 16 pass on the sign-off netlists; 1,339 to 1,411 bits a chain | 16 of 16 |
 | coverage of lines and branches | at least 90% | 100% at both levels | same |
 | mutants (all modules, control) | 85%, 70% | `lu_bank` 96.7%, 75%; `aksu_luf` 96.7%, 95% | same |
-| timing views against the extracted layouts | within 3 ps or 2% | pass at the partition's SS, TT and FF and the tile's SS and FF, on commit 4f69314 with the clean run's databases; the clean run itself failed on one tile figure, mended in that commit | partition SS and FF only |
+| timing views against the extracted layouts | within 3 ps or 2% | pass at the partition's SS, TT and FF and the tile's SS and FF in the second clean run (commit 98a3a71); the first clean run failed on one tile figure, mended in commit 4f69314 | partition SS and FF only |
 
 ## Status
 
@@ -88,7 +88,9 @@ the layout's). Commit 4f69314 mends the view writer, which had timed that
 input with its neighbours at other slews. Its partition views are
 byte-identical to the clean run's, so no stage of either layout changes,
 and `make check-views` and its selftest pass on the clean run's databases
-at that commit; the whole `make signoff` was not run again on it. The release runs
+at that commit. A second clean `make signoff THREADS=8` on commit 98a3a71,
+which holds the mended writer, gave the same figures at both levels and
+ended with 16 steps passed and none failed. The release runs
 of the sign-off command (`signoff run --release`) give SIGNOFF PASS at both
 levels on the clean run's databases. Releases 1.1 and 1.0, their commits,
 runs and what was and was not checked are described in `doc/release.rst`.
