@@ -189,6 +189,9 @@ check-floorplan-selftest-aksu_luf:
 -include flow/handoff.mk
 include flow/spares.mk
 
+# Release 1.2, metal-only change of the top
+include flow/eco_layout.mk
+
 # Verification
 
 VERILATOR_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style
