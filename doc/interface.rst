@@ -107,6 +107,26 @@ An unload before factoring is allowed and returns the panel as loaded. A
 factor phase started twice without a new load factors the panel again as it
 stands.
 
+STATUS.FACTORED tells whether the banks hold a finished factorization. After
+a restart of its own software, or after a register reset alone, the host can
+read it instead of loading the panel again to be safe.
+
+============================================  ==================================
+Event                                         FACTORED
+============================================  ==================================
+core reset (``rst_n``)                        0
+a factor phase ends                           1, at the edge where BUSY falls
+a load or a factor phase starts               0, at the edge where BUSY rises
+an unload phase                               unchanged
+register reset (``axil_rst_n``) alone         unchanged
+============================================  ==================================
+
+A factor phase started on a factored panel clears the bit when it starts and
+sets it again when it ends. A core reset is the only way to abandon a phase,
+and it clears the bit, since the pivot indices are lost with it. So the bit
+never reads 1 after an abandoned phase. Release 1.1 (``ID`` 0x4C554601) reads 0
+in bit 5 at all times.
+
 Registers
 ---------
 
@@ -122,14 +142,15 @@ Offset   Name           Access  Content
                                 writing 1 starts the phase, reads 0
 0x04     STATUS         R       bit 0 BUSY, bits 2:1 PHASE (0 idle, 1 load,
                                 2 factor, 3 unload), bit 3 SINGULAR,
-                                bit 4 CORE_RESET, bits 11:8 bank busy
+                                bit 4 CORE_RESET, bit 5 FACTORED, bits 11:8
+                                bank busy
 0x08     IRQ_STATUS     R/W1C   bit 0 LOAD_DONE, bit 1 FACTOR_DONE,
                                 bit 2 UNLOAD_DONE, bit 3 START_ERROR
 0x0C     IRQ_ENABLE     RW      bits 3:0 enable the bits of IRQ_STATUS,
                                 reset value 0xF
 0x10     SINGULAR_COL   R       bit 31 a zero pivot was seen, bits 3:0 the
                                 first column with a zero pivot
-0x14     ID             R       0x4C554601
+0x14     ID             R       0x4C554602, the low byte is the revision
 0x40+4k  PIVOT[k]       R       bits 9:0 pivot row of column k, k = 0 to 15
 =======  =============  ======  =============================================
 
@@ -139,6 +160,21 @@ STATUS.SINGULAR when it starts and writes ``PIVOT[k]`` when column k is
 pivoted, so until then ``PIVOT[k]`` holds the value of the previous factor
 phase. ``STATUS``, ``SINGULAR_COL`` and ``PIVOT`` show the core's
 state directly, so they follow the core reset.
+
+A read takes its data at the ``axil_clk`` edge after its address is
+accepted. ``axil_clk`` runs at half the rate of ``clk`` and in phase with it,
+so that edge is also a ``clk`` edge, and the core-state bits read are those
+held just before it. A ``STATUS`` read whose data is taken at the edge where
+a factor phase ends returns BUSY = 1, PHASE = 2 and FACTORED = 0. One taken at
+the edge where a load or factor phase starts returns BUSY = 0 and the old
+FACTORED. The core reset reaches CORE_RESET one ``clk`` cycle before it
+clears the core's registers, so a read whose data is taken at the edge where
+CORE_RESET rises returns CORE_RESET = 0, and one taken at the next edge
+returns CORE_RESET = 1 with the other core-state bits (BUSY, PHASE, SINGULAR,
+FACTORED and the bank busy bits) still as they were before the reset. Every
+later read during the reset returns
+CORE_RESET = 1, BUSY = 0, PHASE = 0 and FACTORED = 0. Release 1.1 behaves the
+same in its bits.
 
 Responses and conflicts
 -----------------------
@@ -187,7 +223,9 @@ Reset                      Effect
 ``rst_n`` low              sequencer and banks idle, any phase abandoned,
                            ``ld_ready`` and ``ul_valid`` low, ``PIVOT`` and
                            ``SINGULAR_COL`` read 0, ``STATUS`` reads
-                           CORE_RESET = 1 and BUSY = 0. The register file
+                           CORE_RESET = 1, BUSY = 0 and FACTORED = 0 from
+                           the second core cycle of the reset on (see
+                           Registers for the first). The register file
                            keeps answering, and ``IRQ_STATUS`` and
                            ``IRQ_ENABLE`` keep their values. Start writes are
                            refused. Bank contents are kept, but a panel that
