@@ -273,3 +273,63 @@ text, and the specification now carries each fix.
      - minor
      - The budget is 14,776 cycles, 6,224 under the limit.
      - Testbench workload run, 14,678 cycles.
+
+Review of release 1.2
+---------------------
+
+The plan of the release 1.2 change (STATUS.FACTORED and the ID revision, made
+in metal on the spare cells of the routed release 1.1 top) was reviewed
+before the change was made. The review also recomputed that the ID change
+touches exactly bits 1:0, that bit 5 of ``STATUS`` was free, that the scan
+flop inverts as a scan bit, and that the read from core state into the
+register file has a whole core period. What needs the routed database (the
+nets that exist, the spare flop's clock leaf and nearest chain link, and hold
+on the new paths at FF) is given in run record 018.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A frozen-layer list that names the layers the change routes on fails
+       at the first rewired spare pin on M1, and leaves unchecked the layers
+       that must stay as they are.
+     - serious
+     - The list names the layers that the change must leave unchanged (M6
+       to M9 and the vias V5 to V8, above every layer that a changed net
+       used before or after). The rerouted net count is bounded as a goal.
+     - The frozen check of the release 1.2 sign-off configuration, with the
+       layer split derived in record 018.
+   * - E2
+     - The core reset asserts internally at edge E. A held ``STATUS`` read
+       that loads at E+1 returns CORE_RESET = 1 with FACTORED still 1,
+       because the synchronous clear acts at that same edge. BUSY already
+       did so in release 1.1, against the interface's "CORE_RESET = 1 and
+       BUSY = 0". The locked testbench reads ``STATUS`` only later.
+     - minor
+     - The interface gives the outcome at that edge for every core-state
+       bit, which corrects release 1.1's text, and FACTORED follows the
+       other bits.
+     - Release 1.2 testbench: a ``STATUS`` read at the assertion edge and
+       in the first cycle after the release.
+   * - E3
+     - The four-state reset simulation compiles the RTL folder, so run after
+       the change it checks the unpatched RTL and would pass with a
+       FACTORED that never clears.
+     - minor
+     - It runs on the patched copy's file list, and on the changed netlist
+       where the kit's cell models allow.
+     - The four-state step of ``make signoff`` on the patched copy.
+   * - E4
+     - A core reset is the only way to abandon a phase, and it clears
+       FACTORED, so the bit says nothing after an abandoned phase.
+     - minor
+     - The bit serves a restart of the host's software or a register reset
+       alone, as the interface now says.
+     - Interface section Phases; release 1.2 testbench cases for each reset
+       alone.
