@@ -355,3 +355,8 @@ ci:
 	if [ $$failed -gt 0 ]; then echo "ci: failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci_summary.txt; \
 	test $$failed -eq 0
+
+# Release 1.2, a metal-only ECO of the top
+AKSU_LUF_ECO := $(BUILD)/aksu_luf_eco
+ECO_COPY := $(BUILD)/eco
+include flow/eco.mk

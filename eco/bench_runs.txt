@@ -1,0 +1,1 @@
+# Extra runs of the release 1.2 bench, one plusargs entry a line
