@@ -56,3 +56,45 @@ $(ECO_COPY)/synth.v: $(ECO_COPY)/synth.sum
 # Sources, design description and bench of the ECO by the sign-off command
 bench-aksu_luf_eco: $(ECO_COPY)/design.json
 	signoff run signoff/aksu_luf_eco.toml --only lock,design,bench --out $(BUILD)/signoff_bench/aksu_luf_eco -j $(THREADS)
+
+# Abstract of the ECO tile, one corner a session as the 1.1 tile's, from
+# the ECO's final database
+.PHONY: abstract-aksu_luf_eco check-views-aksu_luf_eco
+
+# $(call eco_view,CORNER,PARTITION_VIEW,MORE_TARGETS)
+define eco_view
+$(AKSU_LUF_ECO)/abstract/aksu_luf_$(1).lib $(AKSU_LUF_ECO)/abstract/aksu_luf_$(1).spef $(3) &: \
+    $(abspath $(AKSU_LUF_ECO)/8_final.odb $(LU_BANK_ABSTRACT_LEF) $(2)) \
+    flow/aksu_luf_abstract.tcl flow/view_tables.tcl flow/boundary_timing.tcl $(AKSU_LUF_FLOW)
+	@echo "make: $(1) timing view of the ECO's aksu_luf"
+	@mkdir -p $(AKSU_LUF_ECO)/logs
+	@rm -f $(AKSU_LUF_ECO)/abstract/aksu_luf_$(1).lib $(AKSU_LUF_ECO)/abstract/aksu_luf_$(1).spef $(3)
+	$(AKSU_LUF_ABSTRACT_ENV) BUILD_DIR=$(AKSU_LUF_ECO) ABSTRACT_STAGE=8_final FLOW_CORNERS=$(1) BANK_LIBS=$(2) \
+	  $(call layout,flow/aksu_luf_abstract.tcl) 2>&1 | tee $(AKSU_LUF_ECO)/logs/abstract_$(1).log
+endef
+$(eval $(call eco_view,SS,$(LU_BANK_SLOW_LIB),$(AKSU_LUF_ECO)/abstract/aksu_luf.lef))
+$(eval $(call eco_view,FF,$(LU_BANK_FAST_LIB)))
+
+abstract-aksu_luf_eco: $(AKSU_LUF_ECO)/abstract/aksu_luf.lef $(AKSU_LUF_ECO)/abstract/aksu_luf_SS.lib $(AKSU_LUF_ECO)/abstract/aksu_luf_FF.lib
+
+# ECO tile views against the ECO's final database, as the 1.1 tile part of
+# check-views compares them, figures and logs under $(VIEWS_DIR)/aksu_luf_eco
+# The wires are those that the abstract extracted, as in 1.1. The sign-off
+# run's parasitics come from another extractor: on the 1.1 databases and
+# views they put the clock tree path of clk 11.3 ps and the setup of
+# axil_awaddr[7] at FF 23.9 ps from the views, where the check allows 3 ps.
+ECO_VIEW_SPEF_DIR ?= $(AKSU_LUF_ECO)/abstract
+VIEW_ENV_aksu_luf_eco = $(call VIEW_ENV_aksu_luf,$(1))
+VIEW_GROUPS_aksu_luf_eco := $(VIEW_GROUPS_aksu_luf)
+VIEW_PARTS_aksu_luf_eco := $(addprefix aksu_luf_eco-,$(TILE_VIEW_CORNERS))
+eco_view_spef = $(ECO_VIEW_SPEF_DIR)/aksu_luf_$(1).spef
+eco_view_lib = $(AKSU_LUF_ECO)/abstract/aksu_luf_$(1).lib
+define eco_view_part
+$(call view_part,aksu_luf_eco,$(1),$(abspath $(AKSU_LUF_ECO)/8_final.odb),$(call eco_view_spef,$(1)),$(call eco_view_lib,$(1)),\
+  $(call eco_view_spef,$(1)) $(call eco_view_lib,$(1)) $(abspath $(TILE_BANK_VIEW_$(1))) $(AKSU_LUF_FLOW))
+endef
+$(foreach corner,$(TILE_VIEW_CORNERS),$(eval $(call eco_view_part,$(corner))))
+.PHONY: $(addprefix check-views-,$(VIEW_PARTS_aksu_luf_eco))
+
+check-views-aksu_luf_eco:
+	$(call view_parts,check-views-aksu_luf_eco,$(VIEW_PARTS_aksu_luf_eco))
