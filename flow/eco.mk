@@ -98,3 +98,30 @@ $(foreach corner,$(TILE_VIEW_CORNERS),$(eval $(call eco_view_part,$(corner))))
 
 check-views-aksu_luf_eco:
 	$(call view_parts,check-views-aksu_luf_eco,$(VIEW_PARTS_aksu_luf_eco))
+
+# Flat timing of the ECO top over the 1.1 partition, as flat-timing-aksu_luf
+# runs it, on the netlists and parasitics of the ECO's and the partition's
+# sign-off runs. Reports of an earlier run are removed first.
+AKSU_LUF_ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/aksu_luf_eco
+AKSU_LUF_ECO_FLAT := $(AKSU_LUF_ECO)/flat
+.PHONY: flat-timing-aksu_luf_eco
+
+flat-timing-aksu_luf_eco: scripts/flat_timing.tcl
+	@mkdir -p $(AKSU_LUF_ECO_FLAT) $(AKSU_LUF_ECO)/logs
+	@rm -f $(AKSU_LUF_ECO_FLAT)/*.rpt
+	@failed=""; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    echo "make: flat timing of the ECO's aksu_luf over lu_bank, $$mode mode at $$corner"; \
+	    sdc=$(flat_sdc_func); \
+	    if [ $$mode = shift ]; then sdc=$(flat_sdc_shift); fi; \
+	    $(AKSU_LUF_FLAT_ENV) BUILD_DIR=$(AKSU_LUF_ECO) FLAT_DIR=$(AKSU_LUF_ECO_FLAT) FLAT_MODE=$$mode FLOW_CORNERS=$$corner SDC_FILE=$$sdc \
+	      TOP_NETLIST=$(AKSU_LUF_ECO_SIGNOFF_OUT)/layout/final.v TOP_SPEF=$(AKSU_LUF_ECO_SIGNOFF_OUT)/parasitics/$$corner.spef \
+	      BANK_NETLIST=$(LU_BANK_SIGNOFF_OUT)/layout/final.v BANK_SPEF=$(LU_BANK_SIGNOFF_OUT)/parasitics/$$corner.spef \
+	      $(call layout,scripts/flat_timing.tcl) 2>&1 | tee $(AKSU_LUF_ECO)/logs/flat_timing_$${mode}_$$corner.log \
+	      || failed="$$failed $${mode}_$$corner"; \
+	  done; \
+	done; \
+	grep -h '^flat:' $(AKSU_LUF_ECO_FLAT)/hops_*.rpt || failed="$$failed hops"; \
+	if [ -n "$$failed" ]; then echo "flat: FAIL in$$failed"; exit 1; fi; \
+	echo "flat: PASS"
