@@ -125,3 +125,36 @@ flat-timing-aksu_luf_eco: scripts/flat_timing.tcl
 	grep -h '^flat:' $(AKSU_LUF_ECO_FLAT)/hops_*.rpt || failed="$$failed hops"; \
 	if [ -n "$$failed" ]; then echo "flat: FAIL in$$failed"; exit 1; fi; \
 	echo "flat: PASS"
+
+# Scan shift through all 16 chains of the ECO top and the 1.1 partition, on
+# the netlists of their sign-off runs. The trace takes each chain's length
+# and polarity from the netlists, so the ECO's added flop is counted there.
+.PHONY: scan-sim-eco
+
+scan-sim-eco:
+	python3 tests/scan/run_scan.py $(AKSU_LUF_ECO_SIGNOFF_OUT)/layout/final.v $(LU_BANK_SIGNOFF_OUT)/layout/final.v \
+	  --out $(BUILD)/scan_eco --jobs $(THREADS)
+
+# Four-state reset simulation of the patched RTL. The 1.1 target reads
+# rtl/, so it cannot see FACTORED. eco/xprop.patch gives the testbench the
+# new ID and requires FACTORED to read 0 after each reset, and the file
+# list is pointed into the patched copy.
+ECO_XPROP := $(ECO_COPY)/tests/xprop
+.PHONY: xprop-sim-eco
+
+$(ECO_XPROP)/reset_xprop_tb.f $(ECO_XPROP)/reset_xprop_tb.sv &: tests/xprop/reset_xprop_tb.f tests/xprop/reset_xprop_tb.sv \
+    eco/xprop.patch $(ECO_COPY)/design.json
+	@echo "make: four-state reset testbench of the patched copy"
+	@rm -rf $(ECO_XPROP)
+	@mkdir -p $(ECO_XPROP)
+	cp tests/xprop/reset_xprop_tb.sv $(ECO_XPROP)/
+	patch -d $(ECO_COPY) -p1 --batch --forward --no-backup-if-mismatch -r - < eco/xprop.patch
+	sed -E 's#^(rtl|tb|tests)/#$(ECO_COPY)/\1/#' tests/xprop/reset_xprop_tb.f > $(ECO_XPROP)/reset_xprop_tb.f
+	@grep -v -E '^(//|-|$$)' $(ECO_XPROP)/reset_xprop_tb.f | while read -r file; do \
+	  test -f "$$file" || { echo "xprop-sim-eco: $$file is missing"; exit 1; }; \
+	done
+
+xprop-sim-eco: $(ECO_XPROP)/reset_xprop_tb.f
+	@mkdir -p $(BUILD)/xprop_eco
+	$(call simulate,$(ECO_XPROP)/reset_xprop_tb.f,reset_xprop_tb,1) 2>&1 | tee $(BUILD)/xprop_eco/reset_xprop.log
+	grep -q '^XPROP PASS' $(BUILD)/xprop_eco/reset_xprop.log
