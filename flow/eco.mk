@@ -158,3 +158,67 @@ xprop-sim-eco: $(ECO_XPROP)/reset_xprop_tb.f
 	@mkdir -p $(BUILD)/xprop_eco
 	$(call simulate,$(ECO_XPROP)/reset_xprop_tb.f,reset_xprop_tb,1) 2>&1 | tee $(BUILD)/xprop_eco/reset_xprop.log
 	grep -q '^XPROP PASS' $(BUILD)/xprop_eco/reset_xprop.log
+
+# Hand-off of release 1.2: the ECO tile's views beside the 1.1 partition's
+# The macros of flow/handoff.mk write into $(HANDOFF) and add to
+# HANDOFF_FILES and HANDOFF_SOURCES when they are called, and the recipe of
+# the 1.1 manifest reads those two when it runs. So they are called here
+# with all four pointed at the ECO's folders and lists, and set back after.
+ECO_HANDOFF := $(BUILD)/handoff_eco
+ECO_HANDOFF_RELEASES := 1.1,1.2
+.PHONY: handoff-eco handoff-check-eco
+
+saved_handoff := $(HANDOFF)
+saved_handoff_logs := $(HANDOFF_LOGS)
+saved_handoff_files := $(HANDOFF_FILES)
+saved_handoff_sources := $(HANDOFF_SOURCES)
+HANDOFF := $(ECO_HANDOFF)
+HANDOFF_LOGS := $(BUILD)/handoff_eco_logs
+HANDOFF_FILES :=
+HANDOFF_SOURCES :=
+
+# GDS, abstracts, netlists and parasitics
+$(eval $(call handoff_take,aksu_luf.gds,$(AKSU_LUF_ECO)/8_final.gds))
+$(eval $(call handoff_take,lu_bank.lef,$(LU_BANK_ABSTRACT_LEF)))
+$(foreach corner,SS TT FF,$(eval $(call handoff_take,lu_bank_$(corner).lib,$(LU_BANK)/abstract/lu_bank_$(corner).lib)))
+$(eval $(call handoff_copy,aksu_luf.lef,$(AKSU_LUF_ECO)/abstract/aksu_luf.lef))
+$(foreach corner,SS FF,$(eval $(call handoff_copy,aksu_luf_$(corner).lib,$(AKSU_LUF_ECO)/abstract/aksu_luf_$(corner).lib)))
+$(eval $(call handoff_take,aksu_luf.v,$(AKSU_LUF_ECO_SIGNOFF_OUT)/layout/final.v))
+$(eval $(call handoff_take,lu_bank.v,$(LU_BANK_SIGNOFF_OUT)/layout/final.v))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_take,aksu_luf_$(corner).spef,$(AKSU_LUF_ECO_SIGNOFF_OUT)/parasitics/$(corner).spef)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_take,lu_bank_$(corner).spef,$(LU_BANK_SIGNOFF_OUT)/parasitics/$(corner).spef)))
+
+# Flat timing reports of the ECO top over the partition
+$(foreach label,$(HANDOFF_FLAT_LABELS),\
+  $(foreach report,hops classes hop_setup_paths hop_hold_paths class_inputs class_outputs class_scan class_registers,\
+    $(eval $(call handoff_take,reports/flat_$(report)_$(label).rpt,$(AKSU_LUF_ECO_FLAT)/$(report)_$(label).rpt))))
+
+# Constraints, the top's read on the ECO's final database
+$(eval $(call handoff_sdc,lu_bank,func,constraints/lu_bank.func.sdc,$(LU_BANK)/8_final.odb,$(LU_BANK_REPAIR_ENV)))
+$(eval $(call handoff_sdc,lu_bank,shift,constraints/lu_bank.shift_flow.sdc,$(LU_BANK)/8_final.odb,$(LU_BANK_REPAIR_ENV)))
+$(eval $(call handoff_sdc,aksu_luf,func,constraints/aksu_luf.func.sdc,$(AKSU_LUF_ECO)/8_final.odb,$(AKSU_LUF_REPAIR_ENV) BUILD_DIR=$(AKSU_LUF_ECO),$(AKSU_LUF_HANDOFF_VIEWS)))
+$(eval $(call handoff_sdc,aksu_luf,shift,constraints/aksu_luf.shift_flow.sdc,$(AKSU_LUF_ECO)/8_final.odb,$(AKSU_LUF_REPAIR_ENV) BUILD_DIR=$(AKSU_LUF_ECO),$(AKSU_LUF_HANDOFF_VIEWS)))
+
+ECO_HANDOFF_FILES := $(HANDOFF_FILES)
+ECO_HANDOFF_SOURCES := $(HANDOFF_SOURCES)
+HANDOFF := $(saved_handoff)
+HANDOFF_LOGS := $(saved_handoff_logs)
+HANDOFF_FILES := $(saved_handoff_files)
+HANDOFF_SOURCES := $(saved_handoff_sources)
+
+# Release of each file: the partition's files are those of release 1.1,
+# the tile's and the flat reports those of 1.2
+eco_handoff_release = $(if $(filter lu_bank%,$(1)),1.1,1.2)
+
+$(ECO_HANDOFF)/RELEASES.tsv: $(addprefix $(ECO_HANDOFF)/,$(ECO_HANDOFF_FILES)) scripts/handoff_releases.py
+	python3 scripts/handoff_releases.py $(ECO_HANDOFF) --releases $(ECO_HANDOFF_RELEASES) \
+	  $(foreach file,$(ECO_HANDOFF_FILES),$(file)=$(call eco_handoff_release,$(file)))
+
+$(ECO_HANDOFF)/MANIFEST.tsv: $(ECO_HANDOFF)/RELEASES.tsv scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py $(ECO_HANDOFF) $(ECO_HANDOFF_SOURCES) RELEASES.tsv=scripts/handoff_releases.py
+
+handoff-eco: $(ECO_HANDOFF)/MANIFEST.tsv
+
+handoff-check-eco:
+	python3 scripts/handoff_manifest.py --check $(ECO_HANDOFF)
+	python3 scripts/handoff_releases.py --check $(ECO_HANDOFF) --releases $(ECO_HANDOFF_RELEASES)
