@@ -222,3 +222,26 @@ handoff-eco: $(ECO_HANDOFF)/MANIFEST.tsv
 handoff-check-eco:
 	python3 scripts/handoff_manifest.py --check $(ECO_HANDOFF)
 	python3 scripts/handoff_releases.py --check $(ECO_HANDOFF) --releases $(ECO_HANDOFF_RELEASES)
+
+# The same simulation on the netlists of the ECO's and the partition's
+# sign-off runs, from X in every register of the kit's cell models
+# The kit gives Verilog models of its RVT cells alone. The LVT cells have
+# the same functions and pins, so they take the RVT models under their own
+# names, and the models' paths and checks are off, since the simulation
+# has no delays.
+ECO_XPROP_NETLIST := $(BUILD)/xprop_eco_netlist
+KIT_CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+.PHONY: xprop-sim-eco-netlist
+
+$(ECO_XPROP_NETLIST)/cells.v: $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	for vt in R L; do sed -E "s/^(\s*module\s+\w+)_ASAP7_75t_R\b/\1_ASAP7_75t_$$vt/" $^; done > $@
+
+xprop-sim-eco-netlist: $(ECO_XPROP)/reset_xprop_tb.sv $(ECO_XPROP_NETLIST)/cells.v
+	printf '%s\n' '--timescale 1ns/1ps' -nospecify '-v $(ECO_XPROP_NETLIST)/cells.v' \
+	  $(AKSU_LUF_ECO_SIGNOFF_OUT)/layout/final.v $(LU_BANK_SIGNOFF_OUT)/layout/final.v \
+	  $(ECO_COPY)/tb/macros/fakeram_256x64.sv $(ECO_COPY)/tb/macros/fakeram_256x128.sv $< > $(ECO_XPROP_NETLIST)/reset_xprop_tb.f
+	$(call simulate,$(ECO_XPROP_NETLIST)/reset_xprop_tb.f,reset_xprop_tb,1) 2>&1 | tee $(ECO_XPROP_NETLIST)/reset_xprop.log
+	grep -q '^XPROP PASS' $(ECO_XPROP_NETLIST)/reset_xprop.log
