@@ -356,7 +356,8 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci_summary.txt; \
 	test $$failed -eq 0
 
-# Release 1.2, a metal-only ECO of the top
+# Release 1.2, a metal-only ECO of the top. Its fragment comes last, since
+# it adds its steps to SIGNOFF_STEPS and CI_TARGETS.
 AKSU_LUF_ECO := $(BUILD)/aksu_luf_eco
 ECO_COPY := $(BUILD)/eco
 include flow/eco.mk

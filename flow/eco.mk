@@ -245,3 +245,15 @@ xprop-sim-eco-netlist: $(ECO_XPROP)/reset_xprop_tb.sv $(ECO_XPROP_NETLIST)/cells
 	  $(ECO_COPY)/tb/macros/fakeram_256x64.sv $(ECO_COPY)/tb/macros/fakeram_256x128.sv $< > $(ECO_XPROP_NETLIST)/reset_xprop_tb.f
 	$(call simulate,$(ECO_XPROP_NETLIST)/reset_xprop_tb.f,reset_xprop_tb,1) 2>&1 | tee $(ECO_XPROP_NETLIST)/reset_xprop.log
 	grep -q '^XPROP PASS' $(ECO_XPROP_NETLIST)/reset_xprop.log
+
+# Whole sign-off of the ECO top
+.PHONY: signoff-aksu_luf_eco
+
+signoff-aksu_luf_eco: $(AKSU_LUF_ECO)/8_final.gds $(ECO_COPY)/synth.v $(ECO_COPY)/design.json $(abspath $(AKSU_LUF)/power_sources.toml)
+	signoff run signoff/aksu_luf_eco.toml --out $(AKSU_LUF_ECO_SIGNOFF_OUT) -j $(THREADS)
+
+# The ECO's steps of make signoff, after those of release 1.1, and its
+# checks in CI that need only the sources
+SIGNOFF_STEPS += signoff-aksu_luf_eco flat-timing-aksu_luf_eco scan-sim-eco xprop-sim-eco xprop-sim-eco-netlist \
+  check-views-aksu_luf_eco handoff-eco handoff-check-eco
+CI_TARGETS += eco-copy bench-aksu_luf_eco
