@@ -250,7 +250,7 @@ xprop-sim-eco-netlist: $(ECO_XPROP)/reset_xprop_tb.sv $(ECO_XPROP_NETLIST)/cells
 .PHONY: signoff-aksu_luf_eco
 
 signoff-aksu_luf_eco: $(AKSU_LUF_ECO)/8_final.gds $(ECO_COPY)/synth.v $(ECO_COPY)/design.json $(abspath $(AKSU_LUF)/power_sources.toml)
-	signoff run signoff/aksu_luf_eco.toml --out $(AKSU_LUF_ECO_SIGNOFF_OUT) -j $(THREADS)
+	signoff run signoff/aksu_luf_eco.toml --out $(BUILD)/signoff/aksu_luf_eco -j $(THREADS)
 
 # The ECO's steps of make signoff, after those of release 1.1, and its
 # checks in CI that need only the sources
