@@ -77,6 +77,34 @@ from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and passes two plain flops in its own domain"
 
-# Layout frozen from release 1.1 ([frozen])
+# Layout frozen from release 1.1. The change routes its nets on M2 to M4
+# and takes old wires off M5, so M6 to M9 and the vias above M5 must keep
+# every shape.
+[frozen]
+start = "build/aksu_luf/8_final.def"
+keep = ["base_layers", "placement", "pins", "outline", "clock_tree"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+reason = "release 1.2 is a metal-only change on the spare cells of the routed release 1.1 top"
 
-# Goals of release 1.2 ([[goal]])
+# Metal alone: no cell added, removed, moved or resized, and no net rerouted
+# beyond the 28 that the change connects (12 new, 12 whose pins change and
+# the 4 tie nets of the two clusters)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 28
