@@ -8,6 +8,10 @@ EQCHECK ?= eqcheck
 # Layout scripts source the tool's own settings from here at named points
 export FLOW_HOOKS := $(CURDIR)/tools/hooks
 
+# Reports that quote a figure beside sign-off's time as sign-off does, with
+# the settings from here
+export REPORT_HOOKS := $(CURDIR)/tools/report_hooks
+
 # $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR,MACRO_LIBS)
 synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) $(THREADS) $(5)
 
