@@ -14,11 +14,23 @@ set corner [lindex $corners 0]
 set stage [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : "8_final"}]
 set spef $build_dir/[expr {[info exists ::env(HOLD_SPEF)] ? $::env(HOLD_SPEF) : "7_detail_route.spef"}]
 set ::clock_tree_built 1
-load_stage $stage
-set_propagated_clock [all_clocks]
 if {![file exists $spef]} {
   error "hold cells: no parasitics in $spef"
 }
+
+# Time as sign-off does: the wires read before the constraints, so that the
+# port budgets refer to a register at the mean on extracted wires, and the
+# layout's aim taken off by the report hook
+read_db $build_dir/$stage.odb
+read_spef $spef
+read_constraints
+bar_cells
+set hook $::env(REPORT_HOOKS)/signoff_timing.tcl
+if {![file exists $hook]} {
+  error "hold cells: no report hook $hook"
+}
+source $hook
+set_propagated_clock [all_clocks]
 read_spef $spef
 
 # Time the scan links as the flow repairs them, with scan_en free
@@ -152,7 +164,7 @@ foreach class [lsort [dict keys $class_cells]] {
   lappend lines [format "%-40s %6d %6d %s %s %s %s" $class [dict get $class_cells $class] \
     [llength $launches] [mean_of $launches] [mean_of $captures] [mean_of $offsets] $worst]
 }
-lappend lines "launch: mean early clock arrival (ps) at the launching registers of the worst hold paths, at a partition's clock pin, or at the register that an input's budget refers to; capture: mean late arrival at the capturing registers; offset: capture less launch, before common path pessimism is removed; hold ps: worst hold slack of the class's ends"
+lappend lines "launch: mean early clock arrival (ps) at the launching registers of the worst hold paths, at a partition's clock pin, or at the register that an input's budget refers to; capture: mean late arrival at the capturing registers; offset: capture less launch, before common path pessimism is removed; hold ps: worst hold slack of the class's ends, timed as sign-off times the layout (its parasitics aside) but over these ends alone"
 set channel [open $report_dir/hold_cells_$corner.rpt w]
 puts $channel [join $lines "\n"]
 close $channel
