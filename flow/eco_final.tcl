@@ -42,6 +42,18 @@ read_extracted $eco_dir/${stage}_${mode}.spef
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+if {$checked} {
+  write_db $build_dir/8_final.odb
+  write_def $build_dir/8_final.def
+  write_verilog $build_dir/8_final.v
+}
+
+# Report as the sign-off timer reads the layout
+set hook $::env(REPORT_HOOKS)/signoff_timing.tcl
+if {![file exists $hook]} {
+  error "eco: no report hook $hook"
+}
+source $hook
 report_corner_slack $report_dir/${stage}_${mode}_slack.rpt
 file delete $report_dir/${stage}_${mode}_worst.rpt
 foreach corner $corners {
@@ -78,9 +90,6 @@ foreach corner $corners {
 }
 
 if {$checked} {
-  write_db $build_dir/8_final.odb
-  write_def $build_dir/8_final.def
-  write_verilog $build_dir/8_final.v
   if {$violations || $antenna_violations} {
     error "eco: the changed layout is not clean"
   }
