@@ -67,3 +67,9 @@ doc/images/aksu_luf_eco_routed.png: $(AKSU_LUF_ECO)/8_final.def scripts/layout_p
 	@echo "make: picture of the changed aksu_luf"
 	PICTURE_DEF=$(AKSU_LUF_ECO)/8_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 PICTURE_LEFS='$(AKSU_LUF_MACRO_LEFS)' PICTURE_CELLS=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl 2>&1 | tee $(AKSU_LUF_ECO)/logs/picture.log
+
+# Wire length by layer of the rerouted nets, before and after
+.PHONY: eco-nets
+eco-nets: $(AKSU_LUF_ECO)/8_final.def scripts/eco_nets.py
+	python3 scripts/eco_nets.py $(AKSU_LUF)/8_final.def $(AKSU_LUF_ECO)/8_final.def $(AKSU_LUF_ECO)/eco_nets.txt | \
+	  tee $(AKSU_LUF_ECO)/reports/eco_nets.rpt
