@@ -7,7 +7,7 @@ ECO_ENV := LEVEL=aksu_luf BUILD_DIR=$(AKSU_LUF_ECO) ECO_DIR=$(AKSU_LUF_ECO) FLOW
   MACRO_LIBS='$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib' BANK_LIBS='$(LU_BANK_SLOW_LIB) $(LU_BANK_FAST_LIB)'
 ECO_SHIFT_SDC := constraints/aksu_luf.shift.sdc
 
-.PHONY: eco-layout eco-before picture-aksu_luf_eco
+.PHONY: eco-layout eco-before picture-aksu_luf_eco picture-aksu_luf_eco-changes
 
 eco-layout: $(AKSU_LUF_ECO)/8_final.gds
 
@@ -73,3 +73,13 @@ doc/images/aksu_luf_eco_routed.png: $(AKSU_LUF_ECO)/8_final.def scripts/layout_p
 eco-nets: $(AKSU_LUF_ECO)/8_final.def scripts/eco_nets.py
 	python3 scripts/eco_nets.py $(AKSU_LUF)/8_final.def $(AKSU_LUF_ECO)/8_final.def $(AKSU_LUF_ECO)/eco_nets.txt | \
 	  tee $(AKSU_LUF_ECO)/reports/eco_nets.rpt
+
+# The rerouted nets alone, over the sequencer, the register file and the
+# two spare clusters, in um
+picture-aksu_luf_eco-changes: doc/images/aksu_luf_eco_changes.png
+
+doc/images/aksu_luf_eco_changes.png: $(AKSU_LUF_ECO)/8_final.def scripts/eco_picture.tcl
+	@echo "make: picture of the changed nets"
+	PICTURE_DEF=$(AKSU_LUF_ECO)/8_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.03 PICTURE_AREA='164 86 186 134' \
+	  PICTURE_NETS=$(AKSU_LUF_ECO)/eco_nets.txt PICTURE_LEFS='$(AKSU_LUF_MACRO_LEFS)' \
+	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/eco_picture.tcl 2>&1 | tee $(AKSU_LUF_ECO)/logs/picture_changes.log
