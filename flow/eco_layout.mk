@@ -83,3 +83,11 @@ doc/images/aksu_luf_eco_changes.png: $(AKSU_LUF_ECO)/8_final.def scripts/eco_pic
 	PICTURE_DEF=$(AKSU_LUF_ECO)/8_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.03 PICTURE_AREA='164 86 186 134' \
 	  PICTURE_NETS=$(AKSU_LUF_ECO)/eco_nets.txt PICTURE_LEFS='$(AKSU_LUF_MACRO_LEFS)' \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/eco_picture.tcl 2>&1 | tee $(AKSU_LUF_ECO)/logs/picture_changes.log
+
+# Slack of the changed path ends before and after, as sign-off reads them
+.PHONY: eco-paths
+eco-paths: eco-before $(AKSU_LUF_ECO)/8_final.def scripts/eco_paths.py
+	python3 scripts/eco_paths.py \
+	  func=$(AKSU_LUF_ECO)/reports/before_func_paths.rpt,$(AKSU_LUF_ECO)/reports/eco_func_paths.rpt \
+	  shift=$(AKSU_LUF_ECO)/reports/before_shift_paths.rpt,$(AKSU_LUF_ECO)/reports/eco_shift_paths.rpt | \
+	  tee $(AKSU_LUF_ECO)/reports/eco_paths.rpt
