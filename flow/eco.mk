@@ -254,6 +254,6 @@ signoff-aksu_luf_eco: $(AKSU_LUF_ECO)/8_final.gds $(ECO_COPY)/synth.v $(ECO_COPY
 
 # The ECO's steps of make signoff, after those of release 1.1, and its
 # checks in CI that need only the sources
-SIGNOFF_STEPS += signoff-aksu_luf_eco flat-timing-aksu_luf_eco scan-sim-eco xprop-sim-eco xprop-sim-eco-netlist \
+SIGNOFF_STEPS += signoff-aksu_luf_eco eco-nets eco-paths flat-timing-aksu_luf_eco scan-sim-eco xprop-sim-eco xprop-sim-eco-netlist \
   check-views-aksu_luf_eco handoff-eco handoff-check-eco
 CI_TARGETS += eco-copy bench-aksu_luf_eco
