@@ -252,8 +252,18 @@ xprop-sim-eco-netlist: $(ECO_XPROP)/reset_xprop_tb.sv $(ECO_XPROP_NETLIST)/cells
 signoff-aksu_luf_eco: $(AKSU_LUF_ECO)/8_final.gds $(ECO_COPY)/synth.v $(ECO_COPY)/design.json $(abspath $(AKSU_LUF)/power_sources.toml)
 	signoff run signoff/aksu_luf_eco.toml --out $(BUILD)/signoff/aksu_luf_eco -j $(THREADS)
 
+# Static drop of the partition and the ECO top together, and the ECO top's
+# power split, from their sign-off runs
+.PHONY: ir-budget-eco power-split-eco
+
+ir-budget-eco:
+	python3 scripts/check_ir_budget.py $(LU_BANK_SIGNOFF_OUT)/report.json $(AKSU_LUF_ECO_SIGNOFF_OUT)/report.json
+
+power-split-eco:
+	python3 scripts/power_split.py $(AKSU_LUF_ECO_SIGNOFF_OUT) signoff/aksu_luf.limits.toml
+
 # The ECO's steps of make signoff, after those of release 1.1, and its
 # checks in CI that need only the sources
-SIGNOFF_STEPS += signoff-aksu_luf_eco eco-nets eco-paths flat-timing-aksu_luf_eco scan-sim-eco xprop-sim-eco xprop-sim-eco-netlist \
+SIGNOFF_STEPS += signoff-aksu_luf_eco eco-nets eco-paths ir-budget-eco power-split-eco flat-timing-aksu_luf_eco scan-sim-eco xprop-sim-eco xprop-sim-eco-netlist \
   check-views-aksu_luf_eco handoff-eco handoff-check-eco
 CI_TARGETS += eco-copy bench-aksu_luf_eco
