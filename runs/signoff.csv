@@ -16,6 +16,23 @@ aksu_luf,setup_slack_ns,0.171797
 aksu_luf,synth_cells,13984
 aksu_luf,timed_endpoints,25710
 aksu_luf,wire_length_um,419538
+aksu_luf_eco,bench_factor_cycles,14678
+aksu_luf_eco,bench_load_cycles,4096
+aksu_luf_eco,bench_operand_latency_cycles,2
+aksu_luf_eco,bench_unload_cycles,4096
+aksu_luf_eco,cell_area_um2,3580.6
+aksu_luf_eco,core_area_um2,13609.1
+aksu_luf_eco,die_area_um2,84417.5
+aksu_luf_eco,excepted_endpoints,1470
+aksu_luf_eco,exceptions,16
+aksu_luf_eco,hold_slack_ns,0.008282
+aksu_luf_eco,max_delays_ns,13.333
+aksu_luf_eco,period_ns,1.111
+aksu_luf_eco,power_mw,262.098
+aksu_luf_eco,setup_slack_ns,0.171794
+aksu_luf_eco,synth_cells,13963
+aksu_luf_eco,timed_endpoints,25714
+aksu_luf_eco,wire_length_um,419675
 lu_bank,bench_factor_cycles,14678
 lu_bank,bench_load_cycles,4096
 lu_bank,bench_operand_latency_cycles,2

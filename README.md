@@ -130,14 +130,15 @@ OpenROAD, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL of release 1.1, one module per file (frozen) |
+| `eco/` | release 1.2 as patches to the RTL, the testbench and the reset simulation's testbench, with the bench's extra runs |
 | `tb/` | top-level testbench and the SRAM simulation models |
 | `model/` | bit-exact reference model, its test and the case generator |
 | `tests/` | generated cases, unit and bring-up benches, bound checkers, latency probe, scan and reset simulations, inputs of the project's checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, scan, spare cells, placement, clock tree, routing, GDS, abstract, view check and hand-off scripts, and make fragments |
+| `flow/` | floorplan, grid, scan, spare cells, placement, clock tree, routing, GDS, abstract, view check and hand-off scripts, the metal change of release 1.2 (`eco_*`), and make fragments |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks and reports (views, IR budget, hold cells, spare cells, scan-enable slew, power split), flat timing and its hop table, the hand-off manifest and the layout picture |
+| `scripts/` | the project's own checks and reports (views, IR budget, hold cells, spare cells, scan-enable slew, power split), flat timing and its hop table, the hand-off manifest and release table, the layout pictures, and the metal change's splice, net and path reports |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, review table, integration notes, release notes |
 | `runs/` | table of runs, records of runs that decided something, and the sign-off record |
