@@ -1,3 +1,176 @@
+diff -ruN a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -10,22 +10,25 @@
+ Files
+ -----
+ 
+-==========================  ==================================================
+-File                        Content
+-==========================  ==================================================
+-``aksu_luf_tb.sv``          clocks, resets, the design, the monitors, the
+-                            workload and case tests
+-``aksu_luf_tb_pkg.sv``      register map, field masks, time limits and the
+-                            random generator
+-``aksu_luf_tb_tasks.svh``   AXI4-Lite and stream tasks, phases, case files and
+-                            comparisons
+-``aksu_luf_tb_axi.svh``     the register file test
+-``aksu_luf_tb_resets.svh``  the reset tests and the identity panel
+-``aksu_luf_tb_sparse.svh``  sparse panels and their expected factorization
+-``aksu_luf_tb.f``           file list for the simulators, from the project's
+-                            root
+-``macros/``                 simulation models of the two SRAM macros
+-==========================  ==================================================
++============================  ================================================
++File                          Content
++============================  ================================================
++``aksu_luf_tb.sv``            clocks, resets, the design, the monitors, the
++                              workload and case tests
++``aksu_luf_tb_pkg.sv``        register map, field masks, time limits and the
++                              random generator
++``aksu_luf_tb_model.svh``     the phase state model, which gives what
++                              ``STATUS`` must show at each edge
++``aksu_luf_tb_tasks.svh``     AXI4-Lite and stream tasks, phases, case files
++                              and comparisons
++``aksu_luf_tb_axi.svh``       the register file test
++``aksu_luf_tb_resets.svh``    the reset tests and the identity panel
++``aksu_luf_tb_sparse.svh``    sparse panels and their expected factorization
++``aksu_luf_tb_factored.svh``  the test of the FACTORED bit
++``aksu_luf_tb.f``             file list for the simulators, from the
++                              project's root
++``macros/``                   simulation models of the two SRAM macros
++============================  ================================================
+ 
+ Running
+ -------
+@@ -44,7 +47,8 @@
+ Plusarg            Meaning
+ =================  ==========================================================
+ ``+test=NAME``     ``workload``, ``cases``, ``sparse``, ``axi``,
+-                   ``core_reset``, ``axil_reset`` or ``column_reset``
++                   ``core_reset``, ``axil_reset``, ``column_reset`` or
++                   ``factored``
+ ``+cases=A,B``     cases for ``+test=cases``, run one after another
+ ``+case=NAME``     the case that the reset tests finish with
+ ``+panels=N``      sparse panels for ``+test=sparse`` (default 4)
+@@ -62,8 +66,9 @@
+ Runs
+ ----
+ 
+-The sign-off runs the bench once for each of these lines, all of them
+-together in about 16 seconds of processor time in Verilator::
++The sign-off runs the bench once for each of these lines. On the release
++1.2 RTL the sign-off command's bench check measured 6.4 seconds of
++simulation in Verilator for all of them together::
+ 
+     +test=workload
+     +test=cases +cases=piv_banks,piv_same,piv_diag,scaled
+@@ -75,6 +80,7 @@
+     +test=axil_reset +case=special
+     +test=sparse +panels=4 +seed=11
+     +test=column_reset +case=workload
++    +test=factored
+ 
+ ==============  ==============================================================
+ Run             What it checks
+@@ -108,6 +114,11 @@
+                 columns 1, 6, 11 and 15 of the identity panel, the panel
+                 unloaded unchanged after each column's resets, then a whole
+                 case
++factored        FACTORED after reset, a load, a factor, an unload and a
++                second load, through a second factor of a factored panel,
++                through ``axil_rst_n`` alone, and through ``rst_n`` after a
++                factor and in mid-factor, read at the edges where it changes
++                and in the first cycle after each reset, and the ``ID`` value
+ ==============  ==============================================================
+ 
+ Checks in every run
+@@ -131,6 +142,8 @@
+                      response codes OKAY or SLVERR
+ either reset         no ready, valid or interrupt output high while its
+                      domain is held in reset
++``STATUS``           every read made while the bench waits for a phase to
++                     end equals the phase state model
+ ===================  ========================================================
+ 
+ A domain counts as held in reset from the third edge after its pin falls to
+@@ -139,6 +152,76 @@
+ edge after the pin rises, the first edge at which the domain has surely left
+ reset.
+ 
++Phase state model
++-----------------
++
++The bench keeps a model of the core state that ``STATUS`` shows (BUSY,
++PHASE, SINGULAR, CORE_RESET and FACTORED) and changes it at the core edge
++where each of its own actions takes effect. A ``STATUS`` read takes its data
++at the register edge after its address is accepted and returns the state
++held just before that edge, so the bench compares it with the model there.
++The model reads nothing inside the design:
++
++=====================  ======================================================
++Event                  Change in the model
++=====================  ======================================================
++``CTRL`` write, OKAY   the phase starts at the third core edge after the
++                       write's handshakes, because the register file takes
++                       the write at the next register edge and the core the
++                       start at its own edge after that. A load or factor
++                       clears FACTORED, and a factor clears SINGULAR.
++phase end              the done bit is set at the first register edge after
++                       the core edge that ends the phase. A factor end sets
++                       FACTORED, and SINGULAR to the value the panel gives.
++``rst_n`` falls        CORE_RESET shows from the second core edge after the
++                       pin, the core state clears one edge later and the
++                       bank busy bits one edge after that
++``rst_n`` rises        CORE_RESET clears at the second core edge after the
++                       pin
++``axil_rst_n``         no change
++=====================  ======================================================
++
++Until its interrupt, the end of a phase is known only from the reads. A read
++that shows the phase running places the end at or after its edge, and one
++that shows it ended places the end before. The interrupt, the next start or
++a core reset must then agree with every such read, so the model fails a
++read that sees the phase end on the wrong side of its interrupt. The bank
++busy bits are left out while a factor phase runs, and SINGULAR while a
++factor phase runs on a panel with a zero pivot or on a panel whose result
++the run does not know. The checks written before the model compare their
++own bits as they always did, and FACTORED with the model.
++
++FACTORED run
++------------
++
++The ``factored`` run loads the identity panel (section Identity panel), so
++every factor phase gives the same result in the same number of cycles. It
++takes that number from its first factor phase and times its reads from it.
++A register edge falls on every other core edge, and these reads take their
++data at exactly the edges named:
++
++===============================================  ==========================
++Data taken at                                    ``STATUS`` must show
++===============================================  ==========================
++two core edges after the handshakes of the       BUSY 0, FACTORED 1
++``CTRL`` write that starts a load on a factored
++panel
++four core edges after the handshakes of the      BUSY 1, PHASE 2,
++``CTRL`` write that starts a factor on a         FACTORED 0
++factored panel
++the register edge before the factor's            BUSY 1, PHASE 2,
++interrupt, where the factor phase ends           FACTORED 0
++the interrupt's register edge                    BUSY 0, FACTORED 1
++two core edges after the first edge that         CORE_RESET 1 beside the
++samples ``rst_n`` low, where the core clears     old BUSY, PHASE and
++                                                 FACTORED
++the first register edge after CORE_RESET falls   0
++===============================================  ==========================
++
++A phase starts at the core edge between two register edges, so no read can
++take its data at the edge that clears FACTORED. The two reads around that
++edge stand for it.
++
+ Sparse panels
+ -------------
+ 
 diff -ruN a/tb/aksu_luf_tb.sv b/tb/aksu_luf_tb.sv
 --- a/tb/aksu_luf_tb.sv
 +++ b/tb/aksu_luf_tb.sv
