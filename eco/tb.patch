@@ -43,7 +43,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Running
  -------
-@@ -44,7 +47,8 @@
+@@ -44,9 +47,11 @@
  Plusarg            Meaning
  =================  ==========================================================
  ``+test=NAME``     ``workload``, ``cases``, ``sparse``, ``axi``,
@@ -51,21 +51,25 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +                   ``core_reset``, ``axil_reset``, ``column_reset`` or
 +                   ``factored``
  ``+cases=A,B``     cases for ``+test=cases``, run one after another
- ``+case=NAME``     the case that the reset tests finish with
+-``+case=NAME``     the case that the reset tests finish with
++``+case=NAME``     the case that the reset tests and the ``factored`` run
++                   finish with
  ``+panels=N``      sparse panels for ``+test=sparse`` (default 4)
-@@ -62,8 +66,9 @@
+ ``+stall=P``       percentage of cycles in which ``ld_valid`` or ``ul_ready``
+                    is held low
+@@ -62,8 +67,9 @@
  Runs
  ----
  
 -The sign-off runs the bench once for each of these lines, all of them
 -together in about 16 seconds of processor time in Verilator::
 +The sign-off runs the bench once for each of these lines. On the release
-+1.2 RTL the sign-off command's bench check measured 6.4 seconds of
++1.2 RTL the sign-off command's bench check measured 8.6 seconds of
 +simulation in Verilator for all of them together::
  
      +test=workload
      +test=cases +cases=piv_banks,piv_same,piv_diag,scaled
-@@ -75,6 +80,7 @@
+@@ -75,6 +81,7 @@
      +test=axil_reset +case=special
      +test=sparse +panels=4 +seed=11
      +test=column_reset +case=workload
@@ -73,7 +77,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  ==============  ==============================================================
  Run             What it checks
-@@ -108,6 +114,11 @@
+@@ -108,6 +115,12 @@
                  columns 1, 6, 11 and 15 of the identity panel, the panel
                  unloaded unchanged after each column's resets, then a whole
                  case
@@ -81,11 +85,12 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +                second load, through a second factor of a factored panel,
 +                through ``axil_rst_n`` alone, and through ``rst_n`` after a
 +                factor and in mid-factor, read at the edges where it changes
-+                and in the first cycle after each reset, and the ``ID`` value
++                and in the first cycle after each reset, then a whole case,
++                and the ``ID`` value
  ==============  ==============================================================
  
  Checks in every run
-@@ -131,6 +142,8 @@
+@@ -131,6 +144,8 @@
                       response codes OKAY or SLVERR
  either reset         no ready, valid or interrupt output high while its
                       domain is held in reset
@@ -94,7 +99,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ===================  ========================================================
  
  A domain counts as held in reset from the third edge after its pin falls to
-@@ -139,6 +152,76 @@
+@@ -139,6 +154,84 @@
  edge after the pin rises, the first edge at which the domain has surely left
  reset.
  
@@ -143,8 +148,10 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +The ``factored`` run loads the identity panel (section Identity panel), so
 +every factor phase gives the same result in the same number of cycles. It
 +takes that number from its first factor phase and times its reads from it.
-+A register edge falls on every other core edge, and these reads take their
-+data at exactly the edges named:
++It ends with the case of ``+case``, loaded and factored twice, and reads
++at the interrupt's edge of the second factor phase. A register edge falls
++on every other core edge, and these reads take their data at exactly the
++edges named:
 +
 +===============================================  ==========================
 +Data taken at                                    ``STATUS`` must show
@@ -161,12 +168,18 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +two core edges after the first edge that         CORE_RESET 1 beside the
 +samples ``rst_n`` low, where the core clears     old BUSY, PHASE and
 +                                                 FACTORED
++four core edges after that first edge            CORE_RESET 1, the rest 0
 +the first register edge after CORE_RESET falls   0
 +===============================================  ==========================
 +
 +A phase starts at the core edge between two register edges, so no read can
-+take its data at the edge that clears FACTORED. The two reads around that
-+edge stand for it.
++take its data at the edge that clears FACTORED, and the two reads around
++that edge stand for it. Where a factor phase ends depends on the panel. The
++identity panel's ends on a register edge, so the read before the interrupt
++takes its data at the edge that sets FACTORED. The ``piv_banks`` case's
++ends between two register edges, so the read at its interrupt follows the
++end by one core edge. The reads of both kinds are needed to fix the edge
++that sets the bit.
 +
  Sparse panels
  -------------
@@ -305,7 +318,7 @@ diff -ruN a/tb/aksu_luf_tb_axi.svh b/tb/aksu_luf_tb_axi.svh
 diff -ruN a/tb/aksu_luf_tb_factored.svh b/tb/aksu_luf_tb_factored.svh
 --- a/tb/aksu_luf_tb_factored.svh
 +++ b/tb/aksu_luf_tb_factored.svh
-@@ -0,0 +1,205 @@
+@@ -0,0 +1,242 @@
 +// Aksu-LUF testbench: FACTORED test
 +
 +// Read STATUS with the address offered at once, so that it is accepted at
@@ -385,17 +398,21 @@ diff -ruN a/tb/aksu_luf_tb_factored.svh b/tb/aksu_luf_tb_factored.svh
 +  model_end_at_interrupt(irq_edge, phase);
 +endtask
 +
-+// Assert rst_n so that a STATUS read takes its data at the edge where the
-+// core clears, which returns CORE_RESET beside the core's old state
-+task automatic core_reset_with_read(input string what, input logic [31:0] expected);
++// Assert rst_n with a STATUS read that takes its data some register cycles
++// after the edge where the core clears. A read at that edge itself returns
++// CORE_RESET beside the core's old state.
++task automatic core_reset_with_read(input string what, input int delay, input logic [31:0] expected);
 +  logic [31:0] status;
 +  longint data_edge;
 +  axil_align();
 +  fork
-+    status_read_next(status, data_edge);
++    begin
++      axil_wait(delay);
++      status_read_next(status, data_edge);
++    end
 +    core_reset_assert();
 +  join
-+  expect_read_edge(what, data_edge, core_assert_edge + 2);
++  expect_read_edge(what, data_edge, core_assert_edge + 2 + 2 * delay);
 +  expect_phase_bits(what, status, data_edge, expected);
 +endtask
 +
@@ -417,6 +434,7 @@ diff -ruN a/tb/aksu_luf_tb_factored.svh b/tb/aksu_luf_tb_factored.svh
 +  longint data_edge;
 +  logic [31:0] status;
 +  int rises;
++  bit ok;
 +
 +  // Check the state after reset and the revision
 +  note("factored: after reset");
@@ -462,10 +480,10 @@ diff -ruN a/tb/aksu_luf_tb_factored.svh b/tb/aksu_luf_tb_factored.svh
 +  core_wait(1000);
 +  status_check("STATUS in a factor phase", STATUS_BUSY | 32'(PHASE_FACTOR << 1));
 +  status_read_at(accept_edge + factor_cycles - READ_EDGES, status, data_edge);
-+  wait_interrupt(rises, PHASE_FACTOR, FACTOR_TIMEOUT, irq_edge);
-+  expect_read_edge("STATUS read before the factor's interrupt", data_edge, irq_edge - READ_EDGES);
 +  expect_phase_bits("STATUS at the last register edge before the factor ends", status, data_edge,
 +                    STATUS_BUSY | 32'(PHASE_FACTOR << 1));
++  wait_interrupt(rises, PHASE_FACTOR, FACTOR_TIMEOUT, irq_edge);
++  expect_read_edge("STATUS read before the factor's interrupt", data_edge, irq_edge - READ_EDGES);
 +  finish_phase(IRQ_FACTOR_DONE);
 +  status_check("STATUS after the factor", STATUS_FACTORED);
 +
@@ -478,15 +496,15 @@ diff -ruN a/tb/aksu_luf_tb_factored.svh b/tb/aksu_luf_tb_factored.svh
 +  expect_phase_bits("STATUS at the first register edge after the second factor starts", status, data_edge,
 +                    STATUS_BUSY | 32'(PHASE_FACTOR << 1));
 +  status_read_at(accept_edge + factor_cycles, status, data_edge);
++  expect_phase_bits("STATUS at the first register edge after the second factor ends", status, data_edge, STATUS_FACTORED);
 +  wait_interrupt(rises, PHASE_FACTOR, FACTOR_TIMEOUT, irq_edge);
 +  expect_read_edge("STATUS read at the second factor's interrupt", data_edge, irq_edge);
-+  expect_phase_bits("STATUS at the first register edge after the second factor ends", status, data_edge, STATUS_FACTORED);
 +  finish_phase(IRQ_FACTOR_DONE);
 +  status_check("STATUS after the second factor", STATUS_FACTORED);
 +
 +  // Reset the core after a finished factor
 +  note("factored: core reset after a finished factor");
-+  core_reset_with_read("STATUS where CORE_RESET rises after a factor", STATUS_CORE_RESET | STATUS_FACTORED);
++  core_reset_with_read("STATUS where the core clears after a factor", 0, STATUS_CORE_RESET | STATUS_FACTORED);
 +  status_check("STATUS once the core reset has acted after a factor", STATUS_CORE_RESET);
 +  reg_expect(REG_IRQ_STATUS, 32'h0);
 +  core_release_with_read("first STATUS read after the core reset that follows a factor", 1'b1);
@@ -497,7 +515,7 @@ diff -ruN a/tb/aksu_luf_tb_factored.svh b/tb/aksu_luf_tb_factored.svh
 +  start_phase(CTRL_FACTOR, accept_edge);
 +  core_wait(2000);
 +  status_check("STATUS in mid-factor", STATUS_BUSY | 32'(PHASE_FACTOR << 1));
-+  core_reset_with_read("STATUS where CORE_RESET rises in mid-factor",
++  core_reset_with_read("STATUS where the core clears in mid-factor", 0,
 +                       STATUS_CORE_RESET | STATUS_BUSY | 32'(PHASE_FACTOR << 1));
 +  status_check("STATUS once the core reset has acted in mid-factor", STATUS_CORE_RESET);
 +  reg_expect(REG_IRQ_STATUS, 32'h0);
@@ -510,11 +528,43 @@ diff -ruN a/tb/aksu_luf_tb_factored.svh b/tb/aksu_luf_tb_factored.svh
 +  status_check("STATUS after a factor that follows the core resets", STATUS_FACTORED);
 +  do_unload(0, 1'b0);
 +  compare_panel("identity panel after the core resets", 1'b1);
++
++  // Reset the core again and read at the next register edge after it clears
++  note("factored: core reset with a read one register cycle after the core clears");
++  core_reset_with_read("STATUS a register cycle after the core clears", 1, STATUS_CORE_RESET);
++  core_release_with_read("first STATUS read after the third core reset", 1'b1);
++
++  // Load and factor a case twice, and read at the second interrupt's edge.
++  // Unlike the identity panel's, the factor phase of the default case ends
++  // between two register edges, so this read follows the end by one core
++  // edge.
++  note($sformatf("factored: case %s, read at its interrupt edge", reset_case));
++  read_case(reset_case, ok);
++  if (!ok)
++    return;
++  do_load(0, 1'b0);
++  do_factor(1'b0);
++  check_pivots(reset_case);
++  status_check($sformatf("STATUS after a factor of case %s", reset_case), STATUS_FACTORED);
++  do_load(0, 1'b0);
++  status_check($sformatf("STATUS after a load of case %s on its factored panel", reset_case), 32'h0);
++  model_expect_singular(1'b1, case_pivot[PANEL_COLS][31]);
++  rises = irq_rise_count;
++  start_phase(CTRL_FACTOR, accept_edge);
++  status_read_at(accept_edge + factor_cycles, status, data_edge);
++  expect_phase_bits($sformatf("STATUS at the first register edge after case %s is factored", reset_case),
++                    status, data_edge, STATUS_FACTORED);
++  wait_interrupt(rises, PHASE_FACTOR, FACTOR_TIMEOUT, irq_edge);
++  expect_read_edge($sformatf("STATUS read at the interrupt of case %s", reset_case), data_edge, irq_edge);
++  finish_phase(IRQ_FACTOR_DONE);
++  check_pivots(reset_case);
++  do_unload(0, 1'b0);
++  compare_panel($sformatf("case %s", reset_case), 1'b0);
 +endtask
 diff -ruN a/tb/aksu_luf_tb_model.svh b/tb/aksu_luf_tb_model.svh
 --- a/tb/aksu_luf_tb_model.svh
 +++ b/tb/aksu_luf_tb_model.svh
-@@ -0,0 +1,239 @@
+@@ -0,0 +1,238 @@
 +// Aksu-LUF testbench: phase state model
 +
 +// What the core state bits of STATUS hold after a core edge
@@ -614,7 +664,7 @@ diff -ruN a/tb/aksu_luf_tb_model.svh b/tb/aksu_luf_tb_model.svh
 +    model_end_last = latest;
 +  check_count++;
 +  if (model_end_last < model_end_first) begin
-+    fail($sformatf("%s: STATUS showed the phase running at cycle %0d, after its end by cycle %0d",
++    fail($sformatf("%s: the reads and the interrupt need an end at or after cycle %0d and before cycle %0d",
 +                   what, model_end_first, model_end_last + 1));
 +    model_end_last = model_end_first;
 +  end
@@ -670,7 +720,6 @@ diff -ruN a/tb/aksu_luf_tb_model.svh b/tb/aksu_luf_tb_model.svh
 +// The register file sets the done bit at the first register edge after the
 +// core edge that ends the phase, which is one or two core edges earlier.
 +function automatic void model_end_at_interrupt(input longint irq_edge, input int phase);
-+  check_count++;
 +  if (!model_open) begin
 +    fail($sformatf("%s phase: interrupt at cycle %0d with no phase running in the model", phase_name(phase), irq_edge));
 +    return;
