@@ -11,7 +11,8 @@ brings the existing ``STATUS`` and ``ID`` checks to it, and adds one run. Add th
 
 The tests were run in a scratch copy of the project with both patches
 applied. There the sign-off command's bench check passed all eleven runs
-in 8.6 seconds of simulation. With the patched testbench, coverage was 100% of
+in 8.6 seconds of simulation, and the four-state simulator passed them
+too. With the patched testbench, coverage was 100% of
 lines and branches, and its mutant draw was caught at 96.7% (all) and 95%
 (control), the same as release 1.1. No mutant of that draw fell on the
 FACTORED logic, so the logic was also broken by hand, as listed below.
