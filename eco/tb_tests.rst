@@ -5,18 +5,17 @@ Release 1.2 adds STATUS bit 5 FACTORED and raises ``ID`` to 0x4C554602. The
 testbench change comes as ``eco/tb.patch``, which you apply with
 ``patch -p1`` in a folder that holds a copy of ``tb/``. It adds a phase state
 model of ``STATUS`` (Top-level testbench, section Phase state model), brings
-the existing ``STATUS`` and ``ID`` checks to it, and adds one run. Add this
-line to the bench's plusargs in ``design.json``::
+the existing ``STATUS`` and ``ID`` checks to it, and adds one run,
+``+test=factored``, which ``eco/bench_runs.txt`` adds to the patched copy's
+``design.json``. ``make bench-aksu_luf_eco`` runs the bench of the release 1.2
+sign-off configuration on the patched copy.
 
-    "+test=factored"
-
-The tests were run in a scratch copy of the project with both patches
-applied. There the sign-off command's bench check passed all eleven runs in
-8.6 seconds of simulation, and the four-state simulator passed them too.
-With the patched testbench, coverage was 100% of lines and branches, and its
-mutant draw was caught at 96.7% (all) and 95% (control), the same as release
-1.1. No mutant of that draw fell on the FACTORED logic, so the logic was
-also broken by hand, as listed below.
+When the tests were written, the sign-off command's bench check passed all
+eleven runs in 8.6 seconds of simulation, and the four-state simulator
+passed them too. With the patched testbench, coverage was 100% of lines and
+branches, and its mutant draw was caught at 96.7% (all) and 95% (control),
+the same as release 1.1. No mutant of that draw fell on the FACTORED logic,
+so the logic was also broken by hand, as listed below.
 
 New cases
 ---------

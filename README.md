@@ -105,7 +105,9 @@ self-tests of the project's checks, the four-state reset simulation, the
 partition flow through global placement with its stage checks, equivalence
 of that netlist with the RTL, the top's flow through global placement with
 its floorplan check, both levels' early sign-off, the reset structure check,
-and the testbench with coverage and mutants at both levels.
+and the testbench with coverage and mutants at both levels, and for release
+1.2 the patched copy of the sources (`make eco-copy`) and the design and
+bench checks of its sign-off configuration (`make bench-aksu_luf_eco`).
 
 `make signoff THREADS=8` builds both levels from an empty build folder to
 GDS, runs the sign-off command on each, and then the flat timing, the scan
@@ -113,8 +115,16 @@ shift on the sign-off netlists, the four-state reset simulation, the latency
 probe, the reset structure check, the IR budget of both levels, the view
 check of both levels, the scan-enable slew, the hold cell report
 (`make hold-report`), the spare cell report (`make spare-report`), the
-selftests of those three reports and the power split (`make power-split`),
-and ends with its own count. The thread count is part of the
+selftests of those three reports and the power split (`make power-split`).
+It then makes release 1.2: the patched copy and its synthesis, the metal
+change on the routed top (`make eco-layout`), the sign-off command on the
+changed top (`signoff/aksu_luf_eco.toml`), the changed nets' and paths'
+reports (`make eco-nets`, `make eco-paths`), the IR budget and power split
+of the changed top, its flat timing over the partitions, the scan shift
+through its 16 chains, the four-state reset simulation on the patched RTL
+and on the changed netlist, the view check of its tile views and its
+hand-off (`make handoff-eco`) with the check of that, and ends with its own
+count. The thread count is part of the
 result: the runs repeat exactly at the same count. `make handoff` then
 collects the views that chip integration takes (`doc/integration.rst`,
 section Hand-off views). Build results go to `build/`, which is never
