@@ -164,10 +164,14 @@ state directly, so they follow the core reset.
 A read takes its data at the ``axil_clk`` edge after its address is
 accepted. ``axil_clk`` runs at half the rate of ``clk`` and in phase with it,
 so that edge is also a ``clk`` edge, and the core-state bits read are those
-held just before it. A ``STATUS`` read whose data is taken at the edge where
-a factor phase ends returns BUSY = 1, PHASE = 2 and FACTORED = 0. One taken at
-the edge where a load or factor phase starts returns BUSY = 0 and the old
-FACTORED. The core reset reaches CORE_RESET one ``clk`` cycle before it
+held just before it. A factor phase may end at a register edge or between
+two. A ``STATUS`` read whose data is taken at the edge where it ends returns
+BUSY = 1, PHASE = 2, the bank busy bits and FACTORED = 0, and the next
+read BUSY = 0 and FACTORED = 1. A phase starts at the ``clk`` edge after the
+register edge that takes the ``CTRL`` write, so no read takes its data at
+that edge: a read at the register edge before it returns BUSY = 0 and the
+old FACTORED, and one at the register edge after it BUSY = 1 and
+FACTORED = 0. The core reset reaches CORE_RESET one ``clk`` cycle before it
 clears the core's registers, so a read whose data is taken at the edge where
 CORE_RESET rises returns CORE_RESET = 0, and one taken at the next edge
 returns CORE_RESET = 1 with the other core-state bits (BUSY, PHASE, SINGULAR,
