@@ -305,6 +305,15 @@ instances timed by the partition's view of the same corner. Its logs go to
 ``build/aksu_luf/logs/abstract_<corner>.log``, and those of the constraints
 to ``build/handoff_logs/``.
 
+Release 1.2 is handed over the same way from ``build/handoff_eco/``, which
+``make handoff-eco`` builds and ``make handoff-check-eco`` checks. It holds
+the same files, with the tile's GDS, abstract, views, netlist, parasitics,
+constraints and flat reports made from the changed top
+(``build/aksu_luf_eco``) and the partition's files of release 1.1, which
+the change leaves as they are. Its ``RELEASES.tsv`` gives the release of
+every file, 1.1 or 1.2, and the check fails where a file is missing from
+it or carries another release.
+
 Files
 ~~~~~
 
