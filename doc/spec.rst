@@ -823,6 +823,13 @@ routing layers and take its inputs off the ties. A spare flop used for a
 new state bit must then be stitched into a scan chain, or it stays off
 the chains.
 
+Release 1.2 uses twelve cells of the top's clusters 2_5 and 2_6 for
+``STATUS.FACTORED`` and the ``ID`` revision (run record 018), including the
+flop of cluster 2_5, which joins chain 7. ``make spare-report`` checks the
+release 1.1 layout, in which every spare is intact. A later change should
+take its cells from other clusters or from what 2_5 and 2_6 leave: a NAND2,
+a BUFx2 and the ties in 2_5, and the NAND2 pair and the BUFx2 in 2_6.
+
 Measured figures
 ----------------
 
