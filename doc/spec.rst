@@ -828,7 +828,8 @@ Release 1.2 uses twelve cells of the top's clusters 2_5 and 2_6 for
 flop of cluster 2_5, which joins chain 7. ``make spare-report`` checks the
 release 1.1 layout, in which every spare is intact. A later change should
 take its cells from other clusters or from what 2_5 and 2_6 leave: a NAND2,
-a BUFx2 and the ties in 2_5, and the NAND2 pair and the BUFx2 in 2_6.
+a BUFx2 and the ties in 2_5, and the NAND2 pair, the BUFx2, the flop and
+the ties in 2_6.
 
 Measured figures
 ----------------
