@@ -38,6 +38,11 @@ Run  Commit   Stage reached        WNS     TNS    Hold   Overflow   DRC  Cells  
 017  097011f  top sign-off         +171.8  0      +8.3   3 (GR)     0    21,563  84,418 (die)   017
 017  097011f  flat, routed         +7.6    0      +2.7   --         --   --      --             017
 017  097011f  release runs         +24.8   0      +10.5  3 (GR)     0    --      --             017
+018  6bf2012  top ECO sign-off     +171.8  0      +8.3   3 (GR)     0    21,563  84,418 (die)   018
+018  6bf2012  flat, routed         +7.6    0      +2.9   --         --   --      --             018
+018  115d5fd  top ECO sign-off     +171.8  0      +8.3   3 (GR)     0    21,563  84,418 (die)   018
+018  115d5fd  flat, routed         +7.6    0      +2.9   --         --   --      --             018
+018  115d5fd  release runs         +171.8  0      +8.3   3 (GR)     0    --      --             018
 ===  =======  ===================  ======  =====  =====  =========  ===  ======  =============  ======
 
 RTL freeze
