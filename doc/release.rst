@@ -1,6 +1,91 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds ``STATUS.FACTORED`` and raises ``ID`` to 0x4C554602
+(interface, section Registers) by a metal-only change of the routed top of
+release 1.1 on its spare cells (record 018 in ``runs/``). The partition and
+every file that builds release 1.1 are unchanged, so ``make`` rebuilds
+release 1.1 as before and then makes the change on a copy of its routed
+top. The change lives in ``eco/`` as patches to the RTL and the testbench,
+which ``make`` applies to a copy in ``build/eco``. No limit, budget, margin
+or outline changed.
+
+Its figures come from one ``make signoff THREADS=8`` in a clean checkout of
+commit 115d5fd, which rebuilt release 1.1 and made the change, and ended
+with 28 steps passed and none failed in 71 minutes (record 018). A first
+clean run of commit 6bf2012, whose sources are the same (the commits
+between change documents only), gave the same figures in 85.5 minutes.
+
+==========================================  ==============  ==============
+Figure                                      Release 1.2     Release 1.1
+==========================================  ==============  ==============
+top sign-off                                PASS, 30        PASS, 29
+cells added, removed, moved, resized        0, 0, 0, 0      --
+nets rerouted                               28              --
+spare cells used, top                       12 of 297       --
+top setup at SS, hold at FF (ps)            +171.8, +8.3    +171.8, +8.3
+flat setup at SS, hold (ps)                 +7.6, +2.9      +7.6, +2.7
+flat hops, setup and hold (ps)              +114.2, +10.6   +114.3, +10.6
+power, top with four partitions (mW)        262.10          262.10
+IR drop VDD and VSS, both levels (%)        1.843, 1.864    1.843, 1.864
+scan chains                                 16, 1,339 to 1,411 bits
+hold cells, top and partition               201, 786        201, 786
+==========================================  ==============  ==============
+
+Every figure rests on the abstract SRAM models and is an estimate.
+
+What changed
+~~~~~~~~~~~~
+
+- ``STATUS`` bit 5 FACTORED, set where a factor phase ends, cleared where a
+  load or factor phase starts and by the core reset; ``ID`` 0x4C554602.
+- The interface gives what a ``STATUS`` read returns at the edges where a
+  phase starts and ends and where the core reset asserts, which corrects
+  release 1.1's text for BUSY in the first core cycle of a reset.
+- The change uses spare clusters 2_5 and 2_6 of the top. The new flop
+  joins chain 7 on its own clock leaf, which is now 1,341 bits long and
+  inverts.
+- ``make hold-report`` times as sign-off does (record 018), and reads
+  +15.0 ps for the partition's worst end behind a hold cell where it read
+  -6.5 ps.
+
+Release runs
+~~~~~~~~~~~~
+
+On the databases of the clean run of commit 115d5fd, ``signoff run
+--release`` gives SIGNOFF PASS at ``lu_bank`` (28 checks) and at
+``aksu_luf_eco`` (30 checks, frozen check and equivalence included). The
+release run at ``aksu_luf`` was not repeated: release 1.1's top is rebuilt
+unchanged, and its release run stands in release 1.1's section. With the
+global route overflow open in ``signoff/pending``, release 1.2 is not
+signed off in full.
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+Every check of the sign-off command at ``lu_bank``, ``aksu_luf`` (release
+1.1) and ``aksu_luf_eco`` (release 1.2) in the clean run, the last with its
+frozen check against the rebuilt release 1.1 top and equivalence with the
+patched RTL's synthesis; the testbench with its new run on the patched RTL
+and on the changed netlist, with coverage and mutants on the patched RTL;
+30 copies of the patched RTL each broken in the FACTORED logic, all but one
+caught (``eco/tb_tests.rst``); the flat timing of the changed top over the
+partitions; the scan shift through all 16 chains of the changed netlist;
+the four-state reset simulation on the patched RTL and on the changed
+netlist; the view check of the changed tile's views; ``make handoff-eco``
+and its check, which gives the release of each file; CI.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+As for release 1.1 (below). The unit smoke bench and release 1.1's
+four-state testbench still expect ``ID`` 0x4C554601 and run on the
+release 1.1 RTL only. One broken copy of the FACTORED logic, cleared one
+core edge early, cannot be told apart at the ports and is not caught.
+
 Release 1.1
 -----------
 
