@@ -8,53 +8,67 @@ lanes each) around a top level (`aksu_luf`) that holds the pivot select, the
 reciprocal, the 4x4 row crossbar, the sequencer, two 256x128 stream buffers,
 the AXI4-Lite register file and the tile's two-stage operand bus.
 
-![Routed top level](doc/images/aksu_luf_routed.png)
+![Routed top level](doc/images/aksu_luf_eco_routed.png)
 
-The picture shows the routed top of release 1.1 without its wires: the
+The picture shows the routed top of release 1.2 without its wires: the
 four partitions in the quadrants, the stream buffers at the ends of the
-centre column and the top's cells between them. The routed partition is
-`doc/images/lu_bank_routed.png`.
+centre column and the top's cells between them. Release 1.2 changes only
+the 28 nets drawn in `doc/images/aksu_luf_eco_changes.png`, over the
+sequencer and the register file in the centre column. The routed partition
+is `doc/images/lu_bank_routed.png`, and release 1.1's top
+`doc/images/aksu_luf_routed.png`.
 
 ## Targets and results
 
-Every figure of release 1.1 below comes from one `make signoff THREADS=8`
-in a clean checkout of commit 097011f (record 017 in `runs/`), where
-the testbench and the latency probe also measured the cycle counts and
-latencies in simulation. The release 1.0 column comes from record 016
-(commit 209df14). Figures that rest on the abstract SRAM models are
-estimates.
+Release 1.2 adds `STATUS.FACTORED` and the `ID` revision by a metal-only
+change of release 1.1's routed top on its spare cells (record 018 in
+`runs/`). Every figure of release 1.2 below comes from one
+`make signoff THREADS=8` in a clean checkout of commit 115d5fd, which
+rebuilt release 1.1 and made the change; a first clean run of commit
+6bf2012, whose sources are the same, gave the same figures. Every figure of release 1.1 comes
+from the clean run of commit 097011f (record 017), where the testbench and
+the latency probe also measured the cycle counts and latencies in
+simulation. "Same" marks a figure that release 1.2 measured again with the
+same result or that its frozen layout keeps, and "not rerun" one that was
+measured on release 1.1 alone. The
+release 1.0 column is dropped here and kept in `doc/release.rst`. Figures
+that rest on the abstract SRAM models are estimates.
 
-| Target | Limit | Release 1.1 | Release 1.0 |
+| Target | Limit | Release 1.2 | Release 1.1 |
 |---|---|---|---|
-| `lu_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
-| `aksu_luf` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
-| `lu_bank` setup at SS, hold at FF (estimate) | 0 or more | +24.8 ps, +10.5 ps | +3.9 ps, +9.4 ps |
-| `aksu_luf` setup at SS, hold at FF (estimate) | 0 or more | +171.8 ps, +8.3 ps | +153.5 ps, +10.7 ps |
-| flat timing of both levels, setup at SS, hold (estimate) | 0 or more | setup +7.6 ps, hold +2.7 ps over both modes; hops +114.3 ps and +10.6 ps | setup +33.2 ps, hold +2.6 ps; hops +130.1 ps and +26.4 ps |
-| hold cells | at most half of release 1.0's: 3,790 at the top, 1,727 a partition | 201 at the top, 786 a partition | 7,583 and 3,455 |
-| spare cells | about 1% of each level's cells | 297 at the top, 220 a partition, all intact | none |
-| static IR drop, VDD and VSS (estimate) | 0.5% in `lu_bank`, 2.5% at the top, 3% in all | VDD 0.16% + 1.68% = 1.84%, VSS 0.16% + 1.70% = 1.86% | VDD 0.16% + 1.57% = 1.73%, VSS 0.16% + 1.49% = 1.65% |
-| power at TT on the workload (estimate) | none | 262.1 mW with four partitions of 59.18 mW; SRAMs 48.65 mW of each partition (20.65 from their models, 28.00 from the estimate), logic 10.53 mW (`make power-split`) | 264.1 mW with four partitions of 59.65 mW |
-| scan-enable slew at SS | at most 320 ps | top 144.3 ps at the worst of 5,993 pins, `lu_bank` 208.5 ps at the worst of 4,396 | 144.1 ps and 220.3 ps |
-| global route overflow at the top | 0 | 3 tracks, open (`signoff/pending`) | 11 tracks |
-| factor_cycles | at most 21,000 | 14,678 | 14,678 |
-| load_cycles, unload_cycles | 4,096 | 4,096 and 4,096 | same |
-| operand bus latency | exactly 2 | 2 in every run | same |
-| bank access | at most 7, equal in all banks | 6 in each of the four banks | same |
-| pivot loop | at most 20 | 19 at every column | same |
-| die outline | 84,418 um2 at the top, 16,930 um2 a partition | 84,417.5 and 16,929.4 um2 | same |
-| cells (estimate) | about 21,000 a partition, 99,000 in all | 19,904 a partition and 93,582 in all at synthesis; placed, 23,356 a partition and 21,563 at the top | 19,904 a partition and 93,652 in all at synthesis; placed, 25,812 a partition and 27,850 at the top |
-| SLVT share | at most 25% at each level | 0% at both | 0% at both |
-| scan shift through every chain | all 16 chains | 16 of 16 pass on the sign-off netlists; 1,339 to 1,411 bits a chain | 16 of 16 |
-| coverage of lines and branches | at least 90% | 100% at both levels | same |
-| mutants (all modules, control) | 85%, 70% | `lu_bank` 96.7%, 75%; `aksu_luf` 96.7%, 95% | same |
-| timing views against the extracted layouts | within 3 ps or 2% | pass at the partition's SS, TT and FF and the tile's SS and FF in the second clean run (commit 98a3a71); the first clean run failed on one tile figure, mended in commit 4f69314 | partition SS and FF only |
+| metal-only change | no cell added, removed, moved or resized; at most 28 nets rerouted; M6 to M9 unchanged | 0, 0, 0, 0; 28 nets on M2 to M4; frozen check passes | -- |
+| `STATUS.FACTORED`, `ID` | interface | FACTORED per the interface, `ID` 0x4C554602 | reads 0, 0x4C554601 |
+| `lu_bank` sign-off | SIGNOFF PASS | unchanged, SIGNOFF PASS | SIGNOFF PASS, 28 checks |
+| `aksu_luf` sign-off | SIGNOFF PASS | `aksu_luf_eco`: SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks |
+| `lu_bank` setup at SS, hold at FF (estimate) | 0 or more | same | +24.8 ps, +10.5 ps |
+| `aksu_luf` setup at SS, hold at FF (estimate) | 0 or more | +171.8 ps, +8.3 ps | +171.8 ps, +8.3 ps |
+| flat timing of both levels, setup at SS, hold (estimate) | 0 or more | setup +7.6 ps, hold +2.9 ps; hops +114.2 ps and +10.6 ps | setup +7.6 ps, hold +2.7 ps over both modes; hops +114.3 ps and +10.6 ps |
+| hold cells | at most half of release 1.0's: 3,790 at the top, 1,727 a partition | same | 201 at the top, 786 a partition |
+| spare cells | about 1% of each level's cells | 12 of the top's 297 used | 297 at the top, 220 a partition, all intact |
+| static IR drop, VDD and VSS (estimate) | 0.5% in `lu_bank`, 2.5% at the top, 3% in all | VDD 0.16% + 1.68% = 1.84%, VSS 0.16% + 1.70% = 1.86% | VDD 0.16% + 1.68% = 1.84%, VSS 0.16% + 1.70% = 1.86% |
+| power at TT on the workload (estimate) | none | 262.10 mW | 262.1 mW with four partitions of 59.18 mW; SRAMs 48.65 mW of each partition (20.65 from their models, 28.00 from the estimate), logic 10.53 mW (`make power-split`) |
+| scan-enable slew at SS | at most 320 ps | not rerun; one link's enable net gained one load | top 144.3 ps at the worst of 5,993 pins, `lu_bank` 208.5 ps at the worst of 4,396 |
+| global route overflow at the top | 0 | 3 tracks, unchanged | 3 tracks, open (`signoff/pending`) |
+| factor_cycles | at most 21,000 | same | 14,678 |
+| load_cycles, unload_cycles | 4,096 | same | 4,096 and 4,096 |
+| operand bus latency | exactly 2 | same | 2 in every run |
+| bank access | at most 7, equal in all banks | not rerun | 6 in each of the four banks |
+| pivot loop | at most 20 | not rerun | 19 at every column |
+| die outline | 84,418 um2 at the top, 16,930 um2 a partition | same | 84,417.5 and 16,929.4 um2 |
+| cells (estimate) | about 21,000 a partition, 99,000 in all | placed cells the same; the patched top synthesizes to 13,963 cells as the equivalence reference | 19,904 a partition and 93,582 in all at synthesis; placed, 23,356 a partition and 21,563 at the top |
+| SLVT share | at most 25% at each level | same | 0% at both |
+| scan shift through every chain | all 16 chains | 16 of 16 pass on the sign-off netlists; 1,339 to 1,411 bits a chain, chain 7 1,341 | 16 of 16 pass on the sign-off netlists; 1,339 to 1,411 bits a chain |
+| coverage of lines and branches | at least 90% | 100% of the patched RTL | 100% at both levels |
+| mutants (all modules, control) | 85%, 70% | `aksu_luf_eco` 96.7%, 95%; 29 of 30 hand-broken copies of the new logic caught | `lu_bank` 96.7%, 75%; `aksu_luf` 96.7%, 95% |
+| timing views against the extracted layouts | within 3 ps or 2% | tile SS and FF pass on the changed top | pass at the partition's SS, TT and FF and the tile's SS and FF in the second clean run (commit 98a3a71); the first clean run failed on one tile figure, mended in commit 4f69314 |
 
 ## Status
 
-RTL freeze: the RTL of commit 1568e9f is frozen, and no run since has
-called for a change. The outline of the specification, section Outline, is
-a locked goal at both levels.
+RTL freeze: the RTL of commit 1568e9f is frozen and builds release 1.1.
+Release 1.2 changes it only by `eco/rtl.patch`, which `make` applies to a
+copy, and makes that change in the metal layers of release 1.1's routed
+top. The outline of the specification, section Outline, is a locked goal
+at every level.
 
 Closed: the specification, the interface and the review table; the
 bit-exact reference model and its cases; the RTL at both levels; the
@@ -65,35 +79,35 @@ synthesis to GDS; the top's bump rows and supply mesh, its scan-enable
 tree, the partitions' clock latency in their views, the views of both
 levels written from their timed layouts and checked against them, and the
 flat timing of both levels; the hold cells recovered at their cause and
-the spare cells (release 1.1, record 017); the hand-off views
-(`make handoff`) and the integration notes.
+the spare cells (release 1.1, record 017); `STATUS.FACTORED` and the `ID`
+revision as a metal-only change on the spares, with its testbench patch,
+frozen check, flat timing, scan shift, views and hand-off (release 1.2,
+record 018); the hold report timed as sign-off times; the hand-off views
+(`make handoff`, `make handoff-eco`) and the integration notes.
 
 Open, with its figure in `signoff/pending`: the top's global route leaves
 3 tracks of overflow before repair (5 after it, 12 in the detailed route
 stage's own route), one track at a time on gcell edges that have free
-tracks; detailed routing is clean. With that item open, release 1.1 is not
-signed off in full: the sign-off command gives SIGNOFF PASS at both levels,
-but the closure's goal of a global route without overflow is not met.
-Mutant survivors that no sequence at the ports can reach are listed with
-their reasons in record 012.
+tracks; detailed routing is clean. Release 1.2 keeps that routing. With
+that item open, releases 1.1 and 1.2 are not signed off in full: the
+sign-off command gives SIGNOFF PASS at every level, but the closure's goal
+of a global route without overflow is not met. Mutant survivors that no
+sequence at the ports can reach are listed with their reasons in record
+012, and the one broken copy of the FACTORED logic that the ports cannot
+show in `eco/tb_tests.rst`.
 
-Both levels give SIGNOFF PASS in one clean `make signoff` on commit
-097011f, which counted 15 steps passed and 1 failed: the flat timing, the
-scan shift, the four-state reset simulation, the latency probe, the reset
-structure check, the IR budget, the scan-enable slew, the hold and spare
-reports with their selftests, and the power split passed, and the view
-check failed on one figure of the tile's views at each corner (the setup
-of `ld_data[120]` at one index point, 3.7 ps at SS and 3.2 ps at FF over
-the layout's). Commit 4f69314 mends the view writer, which had timed that
-input with its neighbours at other slews. Its partition views are
-byte-identical to the clean run's, so no stage of either layout changes,
-and `make check-views` and its selftest pass on the clean run's databases
-at that commit. A second clean `make signoff THREADS=8` on commit 98a3a71,
-which holds the mended writer, gave the same figures at both levels and
-ended with 16 steps passed and none failed. The release runs
-of the sign-off command (`signoff run --release`) give SIGNOFF PASS at both
-levels on the clean run's databases. Releases 1.1 and 1.0, their commits,
-runs and what was and was not checked are described in `doc/release.rst`.
+One clean `make signoff THREADS=8` on commit 115d5fd gave SIGNOFF PASS at
+`lu_bank`, at `aksu_luf` (release 1.1, unchanged) and at `aksu_luf_eco`
+(release 1.2), and ended with 28 steps passed and none failed; the flat
+timing of the changed top, the scan shift through its 16 chains, its view
+check and `make handoff-eco` with its check are among them. A first clean
+run of commit 6bf2012, whose sources are the same, gave the same figures.
+The release runs of the sign-off command (`signoff run --release`) give
+SIGNOFF PASS at `lu_bank` and `aksu_luf_eco` on the databases of the run
+of 115d5fd, and release 1.1's at `aksu_luf` stand in record 017. Commits
+after 115d5fd change documents only. `.ci/run` passes on a clean clone of
+115d5fd. Releases 1.2, 1.1 and 1.0, their commits, runs and what was
+and was not checked are described in `doc/release.rst`.
 
 ## Running
 
