@@ -149,20 +149,20 @@ Timing of the changed paths
 layout as sign-off reads them (extracted wires first, then the constraints,
 without the flow's aim), in ps:
 
-====================  ====  ==========  ============  ============
-End                   Mode  Check       SS            FF
-====================  ====  ==========  ============  ============
-``rdata_q[0]/D``      func  setup       439.2, 324.3  756.9, 704.9
-``rdata_q[0]/D``      func  hold        207.5, 271.7  92.0, 125.8
-``rdata_q[1]/D``      func  setup       555.0, 473.8  807.9, 771.3
-``rdata_q[1]/D``      func  hold        270.4, 283.2  137.2, 138.1
-``rdata_q[5]/D``      func  setup       553.8, 477.0  811.8, 771.8
-``rdata_q[5]/D``      func  hold        193.5, 263.6  102.6, 131.9
-``spare_2_5_flop/D``  func  setup       --, 637.6     --, 869.8
-``spare_2_5_flop/D``  func  hold        --, 157.3     --, 70.2
-``spare_2_5_flop/SI`` shift hold        --, 74.9      --, 28.0
-``xin_row[31]/SI``    shift hold        70.6, 67.5    26.0, 24.3
-====================  ====  ==========  ============  ============
+=====================  =====  ==========  ============  ============
+End                    Mode   Check       SS            FF
+=====================  =====  ==========  ============  ============
+``rdata_q[0]/D``       func   setup       439.2, 324.3  756.9, 704.9
+``rdata_q[0]/D``       func   hold        207.5, 271.7  92.0, 125.8
+``rdata_q[1]/D``       func   setup       555.0, 473.8  807.9, 771.3
+``rdata_q[1]/D``       func   hold        270.4, 283.2  137.2, 138.1
+``rdata_q[5]/D``       func   setup       553.8, 477.0  811.8, 771.8
+``rdata_q[5]/D``       func   hold        193.5, 263.6  102.6, 131.9
+``spare_2_5_flop/D``   func   setup       --, 637.6     --, 869.8
+``spare_2_5_flop/D``   func   hold        --, 157.3     --, 70.2
+``spare_2_5_flop/SI``  shift  hold        --, 74.9      --, 28.0
+``xin_row[31]/SI``     shift  hold        70.6, 67.5    26.0, 24.3
+=====================  =====  ==========  ============  ============
 
 Each pair is before and after. Shift mode gives the same hold on the data
 ends and some 9 ns of setup on all. Timing was repaired by nothing: no
@@ -180,21 +180,46 @@ Figure                                      Release 1.1     Release 1.2
 ==========================================  ==============  ==============
 top sign-off                                PASS, 29        PASS, 30
 top setup at SS, hold at FF (ps)            +171.8, +8.3    +171.8, +8.3
-top setup path                              ``u_bank3/scan_out[3]`` to ``scan_lockup_15``, in both
 flat setup at SS, hold (ps)                 +7.6, +2.7      +7.6, +2.9
 flat hops, setup and hold (ps)              +114.3, +10.6   +114.2, +10.6
 IR drop VDD, VSS, top (%)                   1.681, 1.703    1.681, 1.703
 IR drop VDD, VSS, both levels (%)           1.843, 1.864    1.843, 1.864
 power, top with four partitions (mW)        262.10          262.10
 wire length, top (um)                       419,538         419,675
-scan chains                                 16, 1,339 to 1,411 bits
+scan chains                                 16              16
+chain lengths (bits)                        1,339 to 1,411  1,339 to 1,411
 chain 7                                     1,340           1,341
 ==========================================  ==============  ==============
 
-The ECO configuration counts one check more than the top's because its
+The top's worst setup path runs from ``u_bank3/scan_out[3]`` to
+``scan_lockup_15`` in both releases. The ECO configuration counts one check more than the top's because its
 ``frozen`` check applies. The scan shift runs through all 16 chains of the
 changed netlist; chain 7 holds the new flop and now inverts, and the
 spread of the chains is the same.
+The scan shift of the clean run of 115d5fd gives each chain as below: top
+flops, lockup latches and the partition chain it passes through, in bits.
+
+=====  =========  =======  ==============  ======  =================
+Chain  Top flops  Lockups  Partition       Length  Polarity
+=====  =========  =======  ==============  ======  =================
+0      343        1        u_bank0 0, 996  1,339   inverting
+1      343        1        u_bank0 1, 997  1,340   non-inverting
+2      343        1        u_bank0 2, 997  1,340   non-inverting
+3      343        1        u_bank0 3, 997  1,340   non-inverting
+4      343        1        u_bank1 0, 996  1,339   inverting
+5      344        1        u_bank1 1, 997  1,341   inverting
+6      343        1        u_bank1 2, 997  1,340   non-inverting
+7      344        1        u_bank1 3, 997  1,341   inverting (1.1:
+                                                   1,340, non-inverting)
+8      415        2        u_bank2 0, 996  1,411   inverting
+9      343        1        u_bank2 1, 997  1,340   non-inverting
+10     344        1        u_bank2 2, 997  1,341   inverting
+11     343        1        u_bank2 3, 997  1,340   non-inverting
+12     343        1        u_bank3 0, 996  1,339   inverting
+13     343        1        u_bank3 1, 997  1,340   non-inverting
+14     343        1        u_bank3 2, 997  1,340   non-inverting
+15     344        1        u_bank3 3, 997  1,341   inverting
+=====  =========  =======  ==============  ======  =================
 
 Findings of the release 1.1 review
 ----------------------------------
