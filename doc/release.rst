@@ -31,7 +31,8 @@ flat setup at SS, hold (ps)                 +7.6, +2.9      +7.6, +2.7
 flat hops, setup and hold (ps)              +114.2, +10.6   +114.3, +10.6
 power, top with four partitions (mW)        262.10          262.10
 IR drop VDD and VSS, both levels (%)        1.843, 1.864    1.843, 1.864
-scan chains                                 16, 1,339 to 1,411 bits
+scan chains                                 16              16
+chain lengths (bits)                        1,339 to 1,411  1,339 to 1,411
 hold cells, top and partition               201, 786        201, 786
 ==========================================  ==============  ==============
 
