@@ -70,7 +70,7 @@ doc/images/aksu_luf_eco_routed.png: $(AKSU_LUF_ECO)/8_final.def scripts/layout_p
 
 # Wire length by layer of the rerouted nets, before and after
 .PHONY: eco-nets
-eco-nets: $(AKSU_LUF_ECO)/8_final.def scripts/eco_nets.py
+eco-nets: $(AKSU_LUF_ECO)/8_final.def scripts/eco_nets.py scripts/eco_splice.py
 	python3 scripts/eco_nets.py $(AKSU_LUF)/8_final.def $(AKSU_LUF_ECO)/8_final.def $(AKSU_LUF_ECO)/eco_nets.txt | \
 	  tee $(AKSU_LUF_ECO)/reports/eco_nets.rpt
 

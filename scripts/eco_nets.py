@@ -5,35 +5,21 @@ import argparse
 import re
 import sys
 
+from eco_splice import net_entries
+
 
 def routed_nets(path, names):
     """Give each named net's wire length (um) by layer and its via count."""
-    wanted = set(names)
-    found = {}
-    inside = False
-    entry = None
     units = None
     with open(path) as handle:
         for line in handle:
-            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+            if line.startswith("UNITS DISTANCE MICRONS"):
                 units = float(line.split()[3])
-            if line.startswith("NETS "):
-                inside = True
-                continue
-            if line.startswith("END NETS"):
                 break
-            if not inside:
-                continue
-            if entry is None:
-                match = re.match(r"\s*-\s+(\S+)", line)
-                entry = [match.group(1), []] if match else ["", []]
-            entry[1].append(line)
-            if line.rstrip().endswith(";"):
-                if entry[0] in wanted:
-                    found[entry[0]] = "".join(entry[1])
-                entry = None
     if units is None:
         raise SystemExit(f"eco nets: {path} gives no distance units")
+    wanted = set(names)
+    found = {name: entry for name, entry in net_entries(path).items() if name in wanted}
     figures = {}
     for name, text in found.items():
         lengths = {}

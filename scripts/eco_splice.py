@@ -9,7 +9,6 @@ import sys
 def net_entries(path):
     """Map each regular net's name to its whole entry in the NETS section."""
     entries = {}
-    order = []
     inside = False
     current = None
     with open(path) as handle:
@@ -30,11 +29,10 @@ def net_entries(path):
                 current[1].append(line)
             if line.rstrip().endswith(";"):
                 entries[current[0]] = "".join(current[1])
-                order.append(current[0])
                 current = None
     if not inside:
         raise SystemExit(f"splice: {path} has no NETS section")
-    return entries, order
+    return entries
 
 
 def pins_of(entry):
@@ -51,8 +49,8 @@ def main():
     args = parser.parse_args()
 
     names = [line.strip() for line in open(args.nets) if line.strip()]
-    routed, _ = net_entries(args.routed)
-    edited, _ = net_entries(args.edited)
+    routed = net_entries(args.routed)
+    edited = net_entries(args.edited)
 
     # Check each net before anything is written
     replace = {}
