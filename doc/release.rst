@@ -18,6 +18,9 @@ commit 115d5fd, which rebuilt release 1.1 and made the change, and ended
 with 28 steps passed and none failed in 71 minutes (record 018). A first
 clean run of commit 6bf2012, whose sources are the same (the commits
 between change documents only), gave the same figures in 85.5 minutes.
+A later commit makes the ECO net report read the DEF with the splice step's
+parser; on the clean run's layouts its spliced layout and net report are
+byte-identical (record 018).
 
 ==========================================  ==============  ==============
 Figure                                      Release 1.2     Release 1.1

@@ -327,7 +327,14 @@ budget of 1.843% and 1.864%, the flat func_SS setup of +7.6 ps and func_FF
 hold of +2.9 ps, the 28 rerouted nets on M2 to M4, the 16 chains with chain
 7 at 1,341 bits and the hand-off of 52 files with its release list.
 ``.ci/run`` in a clean clone of 115d5fd, with an empty home folder, ended
-with ``21 passed, 0 failed`` in 14.5 minutes.
+with ``21 passed, 0 failed`` in 14.5 minutes. The ECO pictures, made again from the
+databases of this run, are byte-identical to the committed ones. A later
+commit makes ``scripts/eco_nets.py`` read the DEF with the parser of
+``scripts/eco_splice.py``; run again on this run's layouts, the spliced
+layout and the net report are byte-identical, and both scripts still stop
+on an unknown net, on a net that is already routed and on a DEF without
+units. ``.ci/run`` passed on a clean clone of dd67580 with ``21 passed, 0
+failed`` in 17.7 minutes.
 
 Release runs
 ------------

@@ -22,17 +22,17 @@ is `doc/images/lu_bank_routed.png`, and release 1.1's top
 
 Release 1.2 adds `STATUS.FACTORED` and the `ID` revision by a metal-only
 change of release 1.1's routed top on its spare cells (record 018 in
-`runs/`). Every figure of release 1.2 below comes from one
-`make signoff THREADS=8` in a clean checkout of commit 115d5fd, which
-rebuilt release 1.1 and made the change; a first clean run of commit
-6bf2012, whose sources are the same, gave the same figures. Every figure of release 1.1 comes
-from the clean run of commit 097011f (record 017), where the testbench and
-the latency probe also measured the cycle counts and latencies in
-simulation. "Same" marks a figure that release 1.2 measured again with the
-same result or that its frozen layout keeps, and "not rerun" one that was
-measured on release 1.1 alone. The
-release 1.0 column is dropped here and kept in `doc/release.rst`. Figures
-that rest on the abstract SRAM models are estimates.
+`runs/`). Every figure of release 1.2 below comes from one `make signoff
+THREADS=8` in a clean checkout of commit 115d5fd, which rebuilt release 1.1
+and made the change; a first clean run of commit 6bf2012, whose sources are
+the same, gave the same figures. Every figure of release 1.1 comes from the
+clean run of commit 097011f (record 017), where the testbench and the
+latency probe also measured the cycle counts and latencies in simulation.
+"Same" marks a figure that release 1.2 measured again with the same result
+or that its frozen layout keeps, and "not rerun" one that was measured on
+release 1.1 alone. The release 1.0 column is dropped here and kept in
+`doc/release.rst`. Figures that rest on the abstract SRAM models are
+estimates.
 
 | Target | Limit | Release 1.2 | Release 1.1 |
 |---|---|---|---|
@@ -105,8 +105,10 @@ run of commit 6bf2012, whose sources are the same, gave the same figures.
 The release runs of the sign-off command (`signoff run --release`) give
 SIGNOFF PASS at `lu_bank` and `aksu_luf_eco` on the databases of the run
 of 115d5fd, and release 1.1's at `aksu_luf` stand in record 017. Commits
-after 115d5fd change documents only. `.ci/run` passes on a clean clone of
-115d5fd. Releases 1.2, 1.1 and 1.0, their commits, runs and what was
+after 115d5fd change documents, except one that makes the ECO net report
+read the DEF with the splice step's parser; run on the clean run's
+layouts, that commit's splice and net report give byte-identical files.
+`.ci/run` passes on clean clones of 115d5fd and dd67580. Releases 1.2, 1.1 and 1.0, their commits, runs and what was
 and was not checked are described in `doc/release.rst`.
 
 ## Running
