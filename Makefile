@@ -364,3 +364,8 @@ ci:
 AKSU_LUF_ECO := $(BUILD)/aksu_luf_eco
 ECO_COPY := $(BUILD)/eco
 include flow/eco.mk
+
+# Release 1.3, the 1,000 MHz grade. Its fragments read what releases 1.1
+# and 1.2 build and add rules of their own, which those releases never read.
+include flow/lu_bank_1000.mk
+include flow/aksu_luf_1000.mk
