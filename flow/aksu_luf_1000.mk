@@ -75,8 +75,9 @@ endef
 $(eval $(call aksu_luf_1000_stage,1_floorplan,$(AKSU_LUF_1000)/synth.v,flow/aksu_luf_floorplan.tcl,AKSU_LUF_1000_PLACE_ENV,\
   $(AKSU_LUF_1000_MACRO_LEFS) flow/aksu_luf_pdn.tcl flow/aksu_luf_bumps.tcl flow/aksu_luf_pins.tcl $(AKSU_LUF_1000_FLOW)))
 $(eval $(call aksu_luf_1000_stage,2_scan,$(AKSU_LUF_1000)/1_floorplan.def,flow/aksu_luf_scan.tcl,AKSU_LUF_1000_PLACE_ENV,$(AKSU_LUF_1000_FLOW)))
-$(eval $(call aksu_luf_1000_stage,3_global_place,$(AKSU_LUF_1000)/2_scan.def,flow/aksu_luf_global_place.tcl,AKSU_LUF_1000_PLACE_ENV,\
-  flow/aksu_luf_fences.tcl flow/aksu_luf_stitch.tcl $(AKSU_LUF_1000_FLOW)))
+$(eval $(call aksu_luf_1000_stage,3_global_place,$(AKSU_LUF_1000)/2_scan.def,flow/aksu_luf_1000_global_place.tcl,AKSU_LUF_1000_PLACE_ENV,\
+  flow/aksu_luf_global_place.tcl flow/aksu_luf_1000_fences.tcl flow/aksu_luf_fences.tcl flow/aksu_luf_stitch.tcl flow/grade_source.tcl \
+  $(AKSU_LUF_1000_FLOW)))
 $(eval $(call aksu_luf_1000_stage,4_detail_place,$(AKSU_LUF_1000)/3_global_place.def,flow/aksu_luf_detail_place.tcl,AKSU_LUF_1000_PLACE_ENV,\
   flow/aksu_luf_clocks.tcl $(AKSU_LUF_1000_FLOW)))
 $(eval $(call aksu_luf_1000_stage,5_cts,$(AKSU_LUF_1000)/4_detail_place.def,flow/aksu_luf_cts.tcl,AKSU_LUF_1000_REPAIR_ENV,\

@@ -65,8 +65,8 @@ $(eval $(call lu_bank_1000_stage,2_scan,$(LU_BANK_1000)/1_floorplan.def,flow/lu_
 $(eval $(call lu_bank_1000_stage,3_global_place,$(LU_BANK_1000)/2_scan.def,flow/lu_bank_global_place.tcl,LU_BANK_1000_PLACE_ENV,$(LU_BANK_1000_FLOW)))
 $(eval $(call lu_bank_1000_stage,4_detail_place,$(LU_BANK_1000)/3_global_place.def,flow/lu_bank_detail_place.tcl,LU_BANK_1000_PLACE_ENV,$(LU_BANK_1000_FLOW)))
 $(eval $(call lu_bank_1000_stage,5_cts,$(LU_BANK_1000)/4_detail_place.def,flow/lu_bank_cts.tcl,LU_BANK_1000_REPAIR_ENV,$(LU_BANK_1000_BACK_FLOW)))
-$(eval $(call lu_bank_1000_stage,6_global_route,$(LU_BANK_1000)/5_cts.def,flow/lu_bank_global_route.tcl,LU_BANK_1000_REPAIR_ENV,$(LU_BANK_1000_BACK_FLOW)))
-$(eval $(call lu_bank_1000_stage,7_detail_route,$(LU_BANK_1000)/6_global_route.def,flow/lu_bank_detail_route.tcl,LU_BANK_1000_REPAIR_ENV,$(LU_BANK_1000_BACK_FLOW)))
+$(eval $(call lu_bank_1000_stage,6_global_route,$(LU_BANK_1000)/5_cts.def,flow/lu_bank_1000_global_route.tcl,LU_BANK_1000_REPAIR_ENV,flow/lu_bank_global_route.tcl flow/grade_source.tcl $(LU_BANK_1000_BACK_FLOW)))
+$(eval $(call lu_bank_1000_stage,7_detail_route,$(LU_BANK_1000)/6_global_route.def,flow/lu_bank_1000_detail_route.tcl,LU_BANK_1000_REPAIR_ENV,flow/lu_bank_detail_route.tcl flow/grade_source.tcl $(LU_BANK_1000_BACK_FLOW)))
 $(eval $(call lu_bank_1000_stage,8_final,$(LU_BANK_1000)/7_detail_route.def,flow/lu_bank_1000_final.tcl,LU_BANK_1000_ENV,flow/lu_bank_final.tcl flow/grade_source.tcl $(LU_BANK_1000_BACK_FLOW)))
 
 # GDS with the kit's cell layouts; the SRAMs stay empty cells
