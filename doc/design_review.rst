@@ -333,3 +333,65 @@ on the new paths at FF) is given in run record 018.
        alone, as the interface now says.
      - Interface section Phases; release 1.2 testbench cases for each reset
        alone.
+
+Review of release 1.3
+---------------------
+
+The plan of release 1.3, which lays out release 1.2's function a second time
+at 1.000 ns as a drop-in for the tile, was reviewed against the figures and
+scripts of releases 1.1 and 1.2, and each fault below was shown on a case
+taken from them. The specification (section Speed grades) carries the
+fixes. What needs the grade's own placed layout is given in run record 019.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The partition floorplan sizes its core from the synthesized area at
+       53%. Release 1.1's core of 129.006 x 129.060 um holds only while the
+       cells and SRAMs lie within a window of 7.4 um2. One site more gives
+       a partition of 130.140 x 130.140 um (16,936 um2 against 16,930 um2),
+       the die grows to 310.284 um wide (84,447 um2 against 84,418 um2) and
+       the east pins move.
+     - serious
+     - The grade's floorplans take release 1.1's core and die as fixed
+       figures. ``flow/lu_bank_1000_floorplan.tcl`` runs the released
+       floorplan script with the core fixed.
+     - The frozen checks of the grade's sign-off configurations against
+       release 1.1 (the partition's outline, and the top's outline, pins
+       and pin order), and the die area goals of both levels.
+   * - G2
+     - A released flow that takes the grade as a parameter, with the flat
+       run moved to sign-off's timing, cannot be shown unchanged by record
+       018's figures. The flat +7.6 ps was timed under the layout's aim,
+       and the ECO's frozen check starts from whatever the changed flow
+       rebuilds.
+     - serious
+     - Releases 1.1 and 1.2 are built by their released scripts, unchanged.
+       The grade adds files of its own, and the flat timing in sign-off's
+       manner is a step of its own.
+     - The diff in the grade's run record against commit 744f7f1 of every
+       script, constraint and setting that builds releases 1.1 and 1.2,
+       which must be empty, and the clean run's figures of releases 1.1
+       and 1.2 against record 018.
+   * - G3
+     - The flat hop of +114.2 ps and the top's +171.8 ps both end at
+       ``scan_lockup_15``, a latch that opens on the falling edge, so at
+       1.000 ns they lose 55.5 ps, not 111 ps. The worst functional hop is
+       ``cand_*`` at +157 ps, about +46 ps at the grade.
+     - minor
+     - Hops are quoted by port group, and the paths to the lockup latches
+       are listed apart as half-cycle paths.
+     - The grade's trial placement record (run record 019).
+   * - G4
+     - Scaling by 1,000/1,111 gives 400.54, 549.05, 450.05 and 999.10 ps,
+       against the locked 400.5, 549, 450 and 999 ps.
+     - minor
+     - The rule is the ratio of the clock frequencies, 0.9.
+     - The grade's locked limits and its constraints.

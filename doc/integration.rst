@@ -7,9 +7,10 @@ matrix engine abuts its west edge and drives the panel streams. The
 AXI4-Lite fabric, the clocks, the resets and scan connect on the east edge.
 The operand bus from the data mover to the systolic array crosses the block
 from north to south.
-The block runs at 900 MHz on the ASAP7 PDK. Its ports and registers are
-defined in Aksu-LUF interface, and its floorplan, budgets and power grid in
-Aksu-LUF specification.
+The block runs at 900 MHz on the ASAP7 PDK, and release 1.3 is the same
+block laid out for 1,000 MHz (see 1,000 MHz grade). Its ports and registers
+are defined in Aksu-LUF interface, and its floorplan, budgets and power grid
+in Aksu-LUF specification.
 
 Placement and pins
 ------------------
@@ -675,3 +676,74 @@ Each file is reported as ``ok``, ``missing``, ``empty`` or ``changed``, and
 the check ends with ``PASS`` or ``FAIL``. ``MANIFEST.tsv`` has the columns
 ``file``, ``bytes``, ``sha256`` and ``source``. A file in the folder that the
 manifest does not list is named in a note when the manifest is written.
+
+1,000 MHz grade
+---------------
+
+Release 1.3 is release 1.2's block laid out a second time for a tile whose
+core clock runs at 1,000 MHz. It is a drop-in for release 1.2. You place,
+connect and program it in the same way. Its timing, its power estimates and
+the files that describe it differ.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+The function, the registers and the ``ID`` value (0x4C554602) are those of
+release 1.2, so ``ID`` does not tell the two grades apart. The pins, their
+order and layers, the outline, the partition placements, the bumps and the
+M8 and M9 mesh are those of release 1.1, as Placement and pins and Power
+give them. Every cycle count in this document holds in both grades, so the
+workload panel's 23,416 cycles take about 23.4 us at 1,000 MHz (estimate).
+The resets, the scan interface, the shift clock of 10 ns, the drivers and
+loads that the budgets assume, and the 35 ps of setup uncertainty do not
+change.
+
+What differs
+~~~~~~~~~~~~
+
+- ``clk`` runs at 1,000 MHz (1.000 ns) and ``axil_clk`` at 2.000 ns, still
+  ``clk`` divided by two with rising edges aligned at the pins.
+- Every external delay is the 900 MHz figure times 0.9, the ratio of the
+  clock frequencies, as the table below gives. Your logic on each side of
+  the block keeps the same share of a shorter cycle.
+- Inside the block the partition ports take 750 ps in place of 861 ps in
+  both modes (see Partition port budgets). The scan data budgets of shift
+  mode stay at 4,000 ps.
+- Timing repair may put SLVT cells on failing paths, up to 25% of the
+  cells of each level, so the layout can contain SLVT cells and SLVT
+  fillers. The 900 MHz grade has none.
+- Power and IR analysis add 3.889 mW for each 256x64 macro and 5.556 mW
+  for each 256x128 macro, the 900 MHz estimates scaled with the clock.
+- The netlists, parasitics, views and constraints are the grade's own, and
+  every view and SDC file of its hand-off names the grade. The scan chains
+  are stitched again, so their order and lengths come from the grade's
+  netlist.
+
+=================  =========================  ======  ====================  ====================
+Interface          Ports                      Edge    900 MHz               1,000 MHz
+=================  =========================  ======  ====================  ====================
+load stream        ld_*                       west    445 ps in and out     400.5 ps in and out
+unload stream      ul_*                       west    445 ps in and out     400.5 ps in and out
+operand bus in     opnd_in[527:0]             north   610 ps in             549 ps in
+operand bus out    opnd_out[527:0]            south   500 ps out            450 ps out
+AXI4-Lite          axil_aw*, axil_w*,         east    1,110 ps in and out   999 ps in and out
+                   axil_b*, axil_ar*,
+                   axil_r*, axil_irq
+scan data          scan_in[15:0],             east    4.0 ns in and out,    4.0 ns in and out,
+                   scan_out[15:0]                     shift only            shift only
+=================  =========================  ======  ====================  ====================
+
+The AXI4-Lite budgets count against ``axil_clk`` in both grades. The
+measured figures elsewhere in this document (the hop slacks, the drops, the
+power and the view checks) are those of the 900 MHz grade. The grade's own
+figures come from its clean sign-off run.
+
+Choosing a grade
+~~~~~~~~~~~~~~~~
+
+Take the grade that matches the tile's core clock: release 1.3 where the
+tile runs at 1,000 MHz, and release 1.2 where it runs at 900 MHz. Both have
+the same interface, so neither the software nor the tile's netlist changes
+when you move from one to the other. You exchange only the block's
+hand-off, and you must time the tile with the views and constraints of the
+grade that you take. The grade's hand-off is built by ``make handoff-1000``.

@@ -8,14 +8,15 @@ engine in each. The tile's matrix engine uses the engine for the panel step of
 a mixed-precision LU solve with iterative refinement. It streams a panel in,
 starts the factorization with a register write and streams the result back.
 
-The engine runs at 900 MHz on the ASAP7 PDK. It is built as one top level,
-``aksu_luf``, around four copies of one hardened bank partition, ``lu_bank``.
-Each bank holds every fourth row of the panel in its own SRAMs and updates
-those rows with its own FMA lanes. The top holds the units that join the
-banks: the pivot select, the reciprocal, the row crossbar, the sequencer, the
-two stream buffers and the AXI4-Lite register file. The tile's 528-bit operand
-bus, which runs from the data mover to the systolic array, also crosses the
-block in two register stages that the top holds.
+The engine runs at 900 MHz on the ASAP7 PDK, and release 1.3 is a grade of
+the same function at 1,000 MHz (see Speed grades). The engine is built as one
+top level, ``aksu_luf``, around four copies of one hardened bank partition,
+``lu_bank``. Each bank holds every fourth row of the panel in its own SRAMs
+and updates those rows with its own FMA lanes. The top holds the units that
+join the banks: the pivot select, the reciprocal, the row crossbar, the
+sequencer, the two stream buffers and the AXI4-Lite register file. The tile's
+528-bit operand bus, which runs from the data mover to the systolic array,
+also crosses the block in two register stages that the top holds.
 
 Ports, registers and the partition protocol are defined in Aksu-LUF interface.
 
@@ -429,21 +430,23 @@ appears at ``opnd_out`` two edges later.
 Clocks
 ------
 
-============  ========  ============  ============  ==========================
-Clock         Port      Func period   Shift period  Domain
-============  ========  ============  ============  ==========================
-core_clk      clk       1.111 ns      10 ns         everything except the
-                                                    register file
-axil_clk      axil_clk  2.222 ns      10 ns         AXI4-Lite interface and
-                                                    registers
-============  ========  ============  ============  ==========================
+============  ========  ===========  ===========  ============  ==========================
+Clock         Port      Func period  Func period  Shift period  Domain
+                        900 MHz      1,000 MHz
+============  ========  ===========  ===========  ============  ==========================
+core_clk      clk       1.111 ns     1.000 ns     10 ns         everything except the
+                                                                register file
+axil_clk      axil_clk  2.222 ns     2.000 ns     10 ns         AXI4-Lite interface and
+                                                                registers
+============  ========  ===========  ===========  ============  ==========================
 
 The core clock, 900 MHz, is one eighth of the 7.2 Gb/s memory pin rate.
 ``axil_clk`` is the core clock divided by two outside the block, with its
 rising edges aligned to those of ``clk``. Both clocks are created in the
 constraints and timed together as related clocks. A path between the domains
 is an ordinary synchronous path, timed over one core period (the closest
-pair of edges), and needs no synchronizer.
+pair of edges), and needs no synchronizer. The 1,000 MHz grade keeps these
+relations at its own periods.
 
 Setup is met at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and
 fast corners, with 5% OCV, 35 ps of setup uncertainty and 8 ps of hold
@@ -503,7 +506,8 @@ Modes and scan
 Mode        scan_en    test_mode    Clocks
 ==========  =========  ===========  ==========================================
 func        0          0            core_clk 1.111 ns, axil_clk 2.222 ns
-shift       1          1            both at 10 ns (100 MHz)
+                                    (1.000 ns and 2.000 ns at 1,000 MHz)
+shift       1          1            both at 10 ns (100 MHz) in both grades
 ==========  =========  ===========  ==========================================
 
 Scan is muxed-D full scan. Every register except the reset synchronizer
@@ -543,7 +547,8 @@ netlist's standard cells, each flop counted at the size of its scan twin,
 take 3,205 um2 and the eight macros 5,618 um2, so the core is
 (3,205 + 5,618) / 0.53 = 16,647 um2, a square of 129.0 um. The rows snap it
 to 129.006 x 129.060 um, and a margin of two rows around it gives the
-partition outline.
+partition outline. The 1,000 MHz grade takes this core and the die below as
+fixed figures (see Speed grades).
 
 =======================================  ==============================  =============
 Item                                     Basis                           Size
@@ -659,15 +664,16 @@ register in the top, or from a top register to a partition port register.
 The partition keeps 250 ps at its end of every hop, and the top gets the
 rest.
 
-==================  =============================  ===========================
-Direction           Partition share                Top share
-==================  =============================  ===========================
-partition to top    250 ps, clock edge to output   611 ps, pin through the
+==================  =============================  ===========================  ============
+Direction           Partition share                Top share at 900 MHz         Top share at
+                                                                                1,000 MHz
+==================  =============================  ===========================  ============
+partition to top    250 ps, clock edge to output   611 ps, pin through the      500 ps
                     pin                            wire and 4:1 select to the
                                                    capture register
-top to partition    250 ps, input pin to the port  611 ps, top register
+top to partition    250 ps, input pin to the port  611 ps, top register         500 ps
                     register's capture             through the wire to the pin
-==================  =============================  ===========================
+==================  =============================  ===========================  ============
 
 The partition's constraints therefore give every signal port an input and an
 output delay of 861 ps (1,111 - 250) against ``core_clk``. The top's 611 ps
@@ -684,6 +690,16 @@ images that keep the rows horizontal and the pin layers unchanged. In every
 orientation the ports lie within 40 um of the inner corner, and the capture
 registers sit at the die center, so each hop has the same length and the
 same select in every quadrant.
+
+The 1,000 MHz grade keeps the partition's 250 ps, because they cover the
+path between its pins and its port registers, which does not depend on the
+period. The grade's partition constraints give every signal port 750 ps
+(1,000 - 250), and the top's share falls from 611 ps to 500 ps, or 465 ps
+after the setup uncertainty. The top therefore loses the whole 111 ps of the
+shorter period on each hop. The scan link from a partition's ``scan_out``
+ends at a lockup latch in the top, which opens on the falling edge. That
+link is timed over half a cycle and loses only 55.5 ps, so it is quoted
+apart from the hops as a half-cycle path.
 
 Power
 -----
@@ -741,6 +757,14 @@ IR analysis adds 3.5 mW to each 256x64 macro and 5 mW to each 256x128 macro
 4 W/mm2 (estimate), the densest part of the die, so the IR run with these
 figures must pass before the outline is frozen.
 
+At 1,000 MHz the SRAM estimates are 3.889 mW and 5.556 mW, because they are
+dynamic power and scale with the clock. Nearly all the current that the
+straps carry is dynamic, so the current densities and strap drops above
+rise by about 11% (1,000 / 900). The SRAM corners then draw about 6.3 uA/um2
+(4.4 W/mm2), and an M9 strap there drops about 4.6 mV (0.65%) at
+L = 20 um (estimates). The strap widths and pitches stay as above, and so
+do the IR shares of the two levels.
+
 Spare cells
 -----------
 
@@ -783,10 +807,11 @@ A level may take a few such changes in its life, but each must find a
 cluster near the logic that it changes, so the count follows from the reach
 and not from the number of changes. A spare that lies 20 um from the logic
 adds up to 40 um of wire, about 7 fF at the platform's 0.17 fF/um, which
-costs an INVx1 about 45 ps at SS, or 4% of the cycle. Halving the reach
-would take four times the clusters. The clusters therefore stand on a
-square grid of 19.98 um (74 rows and 370 sites), which puts every point of
-a grid square within 20 um of its grid point, in x and y together.
+costs an INVx1 about 45 ps at SS, or 4% of the cycle (4.5% at 1,000 MHz).
+Halving the reach would take four times the clusters. The clusters
+therefore stand on a square grid of 19.98 um (74 rows and 370 sites), which
+puts every point of a grid square within 20 um of its grid point, in x and
+y together.
 
 The grid starts at the lower left corner of the rows, and each cluster is
 centred on its grid point in the nearest row and at the nearest site that
@@ -870,3 +895,131 @@ pivot loop latency      edges from the last candidate in  19      19        20
                         last pivot row word and the
                         reciprocal at every lane
 ======================  ================================  ======  ========  =======
+
+Speed grades
+------------
+
+Release 1.3 is a 1,000 MHz grade of release 1.2's function. It is a drop-in
+for the tile, with the outline, pins and pin order of release 1.1's top and
+with release 1.1's partition outline, quadrant placements, bumps and mesh.
+Both levels are synthesized and laid out again at 1.000 ns.
+Releases 1.1 and 1.2 form the 900 MHz grade and are built by their own
+scripts as before.
+
+==============================  ==============  ==============
+Figure                          900 MHz         1,000 MHz
+==============================  ==============  ==============
+core_clk, func                  1.111 ns        1.000 ns
+axil_clk, func                  2.222 ns        2.000 ns
+both clocks, shift              10 ns           10 ns
+setup and hold uncertainty      35 ps, 8 ps     35 ps, 8 ps
+OCV derate                      5%              5%
+panel streams, in and out       445 ps          400.5 ps
+operand bus in                  610 ps          549 ps
+operand bus out                 500 ps          450 ps
+AXI4-Lite, in and out           1,110 ps        999 ps
+scan data, in and out, shift    4.0 ns          4.0 ns
+partition ports, in and out     861 ps          750 ps
+SRAM estimate, 256x64           3.5 mW          3.889 mW
+SRAM estimate, 256x128          5 mW            5.556 mW
+IR share, partition and top     0.5%, 2.5%      0.5%, 2.5%
+SLVT share, each level          at most 25%     at most 25%
+cell ceiling, partition, top    42,000, 30,000  42,000, 30,000
+==============================  ==============  ==============
+
+``axil_clk`` is still ``clk`` divided by two outside the block with aligned
+rising edges, and the two clocks are timed as related clocks. Setup is met
+at SS and hold at SS and FF. Each external delay of the top is the 900 MHz
+figure times 0.9, the ratio of the two clock frequencies, so the tile's
+neighbours keep the same share of a shorter cycle. The AXI4-Lite delays
+count against ``axil_clk``. The scan data budgets stay at 4.0 ns because
+the shift clock does not change. The partition's 750 ps are derived in
+Partition port budgets. The SRAM estimates are dynamic power and scale with
+the clock, so every power and IR figure of the grade is an estimate, as in
+the 900 MHz grade.
+
+The RTL is release 1.2's, so the cycle budgets, the latencies and the
+measured figures hold in cycles at either clock. The SRAM read of 218 ps
+(estimate) still takes one cycle. The outline, the routing and supply
+layers of each level and the cell ceilings do not change. Synthesis and
+placement use RVT and LVT cells as in the 900 MHz grade. From the clock tree
+stage on, timing repair may also swap cells on failing paths to SLVT. The
+final stage then adds SLVT fillers to the RVT and LVT ones, because the
+SLVT implant needs fillers of its own threshold voltage.
+
+Clock tree leads
+~~~~~~~~~~~~~~~~
+
+Some clock pins are led ahead of the mean arrival of the registers on
+purpose. Each lead answers a hold need that does not depend on the period,
+so the grade keeps every lead of the 900 MHz grade.
+
+==========================  ===================  ===================================
+Clock pins                  Lead                 Hold need
+==========================  ===================  ===================================
+top, operand stage 1        40 ps at FF, about   ``opnd_in`` has a hold budget of
+                            100 ps at SS         zero
+top, stream buffers         40 ps at SS          SRAM inputs need about 50 ps
+partition, SRAMs            35 ps at FF          SRAM inputs need about 50 ps
+partition, input registers  one tree level,      every input has a hold budget of
+                            about 30 ps at FF    zero
+==========================  ===================  ===================================
+
+The table below gives the time left inside the top for each port group of
+the block, which is the period less the external delay and the 35 ps of
+setup uncertainty.
+
+====================  ============================  ==========  ==========
+Ports                 Path inside the top           900 MHz     1,000 MHz
+====================  ============================  ==========  ==========
+``opnd_in``           pin to operand stage 1        466 ps      416 ps
+``opnd_out``          operand stage 2 to pin        576 ps      515 ps
+``ld_*``, ``ul_*``    pin to register or register   631 ps      564.5 ps
+                      to pin
+AXI4-Lite             pin to register or register   1,077 ps    966 ps
+                      to pin, ``axil_clk``
+====================  ============================  ==========  ==========
+
+Operand stage 1 captures about 100 ps early at SS, where setup is timed,
+which leaves about 316 ps from the ``opnd_in`` pins to the stage at
+1,000 MHz (366 ps at 900 MHz). The stage stands in a band beside those
+pins, so that path is short, and the long path from stage 1 to stage 2
+gains the same 100 ps. The paths into the stream buffers and the partition
+SRAMs give up their leads from a cycle that is 111 ps shorter, and are
+timed by the layout of their own level.
+
+Fixed outline
+~~~~~~~~~~~~~
+
+The grade's floorplans take release 1.1's partition core of
+129.006 x 129.060 um, in a partition outline of 130.086 x 130.140 um, and
+the top's die of 310.176 x 272.160 um as fixed figures. They are not sized
+again from the grade's own synthesis in the way that Outline describes.
+Release 1.1's core holds only while the cells and macros at 53% utilization
+lie within a window of 7.4 um2. One site more of core width gives a core of
+129.060 x 129.060 um and a partition outline of 130.140 x 130.140 um
+(16,936 um2 against the limit of 16,930 um2). The die then grows to
+310.284 um wide (84,447 um2 against 84,418 um2), and the east pins move.
+The grade therefore runs the partition's floorplan script with the core
+fixed, and the top's die, whose size follows from the partition outline,
+stays that of release 1.1.
+
+Configurations
+~~~~~~~~~~~~~~
+
+Each level of the grade has a sign-off configuration, locked limits,
+constraints and a build folder of its own. Both configurations check the
+layout against release 1.1's routed layout of the same level, the outline
+at the partition and the outline, pins and pin order at the top.
+
+==========  ==============================  =====================================  ======================
+Level       Configuration                   Limits                                 Build folder
+==========  ==============================  =====================================  ======================
+lu_bank     ``signoff/lu_bank_1000.toml``   ``signoff/lu_bank_1000.limits.toml``   ``build/lu_bank_1000``
+aksu_luf    ``signoff/aksu_luf_1000.toml``  ``signoff/aksu_luf_1000.limits.toml``  ``build/aksu_luf_1000``
+==========  ==============================  =====================================  ======================
+
+The constraints are ``constraints/lu_bank_1000.*.sdc`` and
+``constraints/aksu_luf_1000.*.sdc``, the same set of files as in the
+900 MHz grade. The top of the grade is laid out from release 1.2's patched
+RTL with the grade's partition views.
