@@ -369,3 +369,11 @@ include flow/eco.mk
 # and 1.2 build and add rules of their own, which those releases never read.
 include flow/lu_bank_1000.mk
 include flow/aksu_luf_1000.mk
+include flow/grade_1000_checks.mk
+include flow/handoff_1000.mk
+
+# The grade's steps of make signoff come after those of releases 1.1 and
+# 1.2, and its checks in CI need the sources and the partition's placement
+SIGNOFF_STEPS += released-unchanged signoff-lu_bank_1000 signoff-aksu_luf_1000 bumps-1000 $(GRADE_1000_SIGNOFF_STEPS) \
+  handoff-1000 handoff-check-1000 handoff-grade-selftest
+CI_TARGETS += design-lu_bank_1000 design-aksu_luf_1000 ci-lu_bank_1000 early-lu_bank_1000 $(GRADE_1000_CI_TARGETS)

@@ -89,8 +89,15 @@ $(eval $(call aksu_luf_1000_stage,7_detail_route,$(AKSU_LUF_1000)/6_global_route
 $(eval $(call aksu_luf_1000_stage,8_final,$(AKSU_LUF_1000)/7_detail_route.def,flow/aksu_luf_1000_final.tcl,AKSU_LUF_1000_ENV,\
   flow/aksu_luf_final.tcl flow/grade_source.tcl $(AKSU_LUF_1000_FLOW)))
 
-# The bump feed points come with the floorplan
+# The bump feed points come with the floorplan. The grade keeps release
+# 1.1's bumps, and its sign-off reads release 1.1's feed points, so the
+# grade's floorplan must write the same ones.
 $(AKSU_LUF_1000)/power_sources.toml: $(AKSU_LUF_1000)/1_floorplan.def
+
+.PHONY: bumps-1000
+bumps-1000: $(AKSU_LUF_1000)/power_sources.toml $(abspath $(AKSU_LUF)/power_sources.toml)
+	@cmp $^ && echo "bumps-1000: PASS, the grade's feed points are release 1.1's" \
+	  || { echo "bumps-1000: FAIL, the grade's floorplan writes other feed points than release 1.1's"; exit 1; }
 
 # GDS of the top with the grade's partition in each of its instances; the
 # SRAMs stay empty cells
@@ -137,8 +144,8 @@ doc/images/aksu_luf_1000_routed.png: $(AKSU_LUF_1000)/7_detail_route.def scripts
 
 # Whole sign-off of the routed top; its pins, pin order and outline are
 # frozen against release 1.1's routed top, which make builds first
-signoff-aksu_luf_1000: $(AKSU_LUF_1000)/8_final.gds $(AKSU_LUF_1000)/design.json $(AKSU_LUF_1000)/power_sources.toml \
-    views-lu_bank_1000 $(abspath $(AKSU_LUF)/8_final.def)
+signoff-aksu_luf_1000: $(AKSU_LUF_1000)/8_final.gds $(AKSU_LUF_1000)/design.json views-lu_bank_1000 \
+    $(abspath $(AKSU_LUF)/8_final.def $(AKSU_LUF)/power_sources.toml)
 	signoff run $(AKSU_LUF_1000_SIGNOFF) --out $(BUILD)/signoff/aksu_luf_1000 -j $(THREADS)
 
 # Constraints of the placed top by the sign-off command
@@ -147,3 +154,27 @@ early-aksu_luf_1000: $(AKSU_LUF_1000)/3_global_place.def $(AKSU_LUF_1000)/design
 
 clean-aksu_luf_1000:
 	rm -rf $(AKSU_LUF_1000)
+
+# Limits and design description of the grade by the sign-off command. The
+# configuration reads release 1.1's bump feed points, which the 900 MHz
+# top's floorplan writes.
+.PHONY: design-aksu_luf_1000
+design-aksu_luf_1000: $(AKSU_LUF_1000)/design.json $(AKSU_LUF)/power_sources.toml
+	signoff run $(AKSU_LUF_1000_SIGNOFF) --only lock,design --out $(BUILD)/signoff_design/aksu_luf_1000 -j $(THREADS)
+
+# Releases 1.1 and 1.2 are built by their released files: every file of the
+# flow, constraints, settings, tool layer, scripts, sign-off configurations,
+# sources and ECO patches that release 1.2's commit holds must be unchanged.
+# The Makefile is left out, since it includes the grade's fragments.
+RELEASE_1_2_COMMIT := 744f7f1
+RELEASED_FOLDERS := flow constraints tools scripts signoff eco designs rtl tb design.json
+.PHONY: released-unchanged
+released-unchanged:
+	@git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} || { echo "released-unchanged: FAIL, commit $(RELEASE_1_2_COMMIT) is not in this clone"; exit 1; }
+	@files=$$(git ls-tree -r --name-only $(RELEASE_1_2_COMMIT) -- $(RELEASED_FOLDERS)); \
+	echo "released-unchanged: $$(echo "$$files" | wc -l) files of $(RELEASE_1_2_COMMIT)"; \
+	if git diff --stat --exit-code $(RELEASE_1_2_COMMIT) -- $$files; then \
+	  echo "released-unchanged: PASS, no file that builds releases 1.1 and 1.2 differs from $(RELEASE_1_2_COMMIT)"; \
+	else \
+	  echo "released-unchanged: FAIL, the files above differ from $(RELEASE_1_2_COMMIT)"; exit 1; \
+	fi

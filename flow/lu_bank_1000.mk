@@ -130,3 +130,8 @@ early-lu_bank_1000: $(LU_BANK_1000)/3_global_place.def $(LU_BANK_1000)/design.js
 
 clean-lu_bank_1000:
 	rm -rf $(LU_BANK_1000)
+
+# Limits and design description of the grade by the sign-off command
+.PHONY: design-lu_bank_1000
+design-lu_bank_1000: $(LU_BANK_1000)/design.json
+	signoff run $(LU_BANK_1000_SIGNOFF) --only lock,design --out $(BUILD)/signoff_design/lu_bank_1000 -j $(THREADS)

@@ -1,6 +1,6 @@
 # Aksu-LUF top level, 1,000 MHz grade (release 1.3): sign-off configuration
 
-include = ["signoff/aksu_luf_1000.limits.toml", "build/aksu_luf_1000/power_sources.toml"]
+include = ["signoff/aksu_luf_1000.limits.toml", "build/aksu_luf/power_sources.toml"]
 design = "build/aksu_luf_1000/design.json"
 related_clocks = [["core_clk", "axil_clk"]]
 
@@ -9,8 +9,9 @@ synth = "build/aksu_luf_1000/synth.v"
 def = "build/aksu_luf_1000/8_final.def"
 gds = "build/aksu_luf_1000/8_final.gds"
 
-# The bump feed points come from the floorplan's generator, included above
-# as power.sources
+# The grade keeps release 1.1's bumps, so the feed points included above
+# are those that release 1.1's floorplan writes. make's bumps-1000 step
+# fails if the grade's own floorplan writes other ones.
 
 # Modes
 [[mode]]

@@ -2,9 +2,12 @@
 """Build and run the latency probe in Verilator.
 
 Run from the project's root. Arguments that start with + go to the
-simulation, for example +pivot_limit=17.
+simulation, for example +pivot_limit=17. --design names another design
+description, whose files are given from the project's root, and --out the
+folder that the model and logs go to.
 """
 
+import argparse
 import json
 import os
 import subprocess
@@ -20,8 +23,8 @@ CELL_MODELS = os.path.join(
 )
 
 
-def sources():
-    with open(os.path.join(ROOT, "design.json")) as handle:
+def sources(design_file):
+    with open(design_file) as handle:
         design = json.load(handle)
     files = list(design["files"])
     files += ["tb/macros/fakeram_256x64.sv", "tb/macros/fakeram_256x128.sv", "tests/probe/latency_probe.sv"]
@@ -31,32 +34,34 @@ def sources():
     return files
 
 
-def build():
+def build(design_file, folder):
     # Build the model, letting make skip it when nothing has changed
     command = [
         "verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-        "--top-module", "latency_probe", "--Mdir", os.path.join(BUILD, "obj"),
+        "--top-module", "latency_probe", "--Mdir", os.path.join(folder, "obj"),
         "-j", str(THREADS), "-v", CELL_MODELS,
-    ] + sources()
-    print("run_probe: building in build/probe/obj", flush=True)
+    ] + sources(design_file)
+    shown = os.path.relpath(folder, ROOT)
+    print(f"run_probe: building in {shown}/obj", flush=True)
     started = time.time()
     result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    with open(os.path.join(BUILD, "build.log"), "w") as log:
+    with open(os.path.join(folder, "build.log"), "w") as log:
         log.write(result.stdout)
     if result.returncode != 0:
         print(result.stdout[-4000:])
-        print("run_probe: build failed, see build/probe/build.log")
+        print(f"run_probe: build failed, see {shown}/build.log")
         return False
     print(f"run_probe: built in {time.time() - started:.0f} s", flush=True)
     return True
 
 
-def run(plusargs):
+def run(folder, plusargs):
     # Stream the simulation's lines to the terminal and to the log
-    binary = os.path.join(BUILD, "obj", "Vlatency_probe")
+    binary = os.path.join(folder, "obj", "Vlatency_probe")
     name = "probe" + "".join("_" + arg.lstrip("+").replace("=", "") for arg in plusargs)
-    log_path = os.path.join(BUILD, name + ".log")
-    print(f"run_probe: running {' '.join(['Vlatency_probe'] + plusargs)}, log in build/probe/{name}.log", flush=True)
+    log_path = os.path.join(folder, name + ".log")
+    print(f"run_probe: running {' '.join(['Vlatency_probe'] + plusargs)}, "
+          f"log in {os.path.relpath(folder, ROOT)}/{name}.log", flush=True)
     started = time.time()
     with open(log_path, "w") as log:
         process = subprocess.Popen([binary] + plusargs, cwd=ROOT, stdout=subprocess.PIPE,
@@ -75,15 +80,20 @@ def run(plusargs):
 
 
 def main():
-    plusargs = [arg for arg in sys.argv[1:] if arg.startswith("+")]
-    others = [arg for arg in sys.argv[1:] if not arg.startswith("+")]
+    parser = argparse.ArgumentParser(add_help=False, allow_abbrev=False)
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
+    parser.add_argument("--out", default=BUILD)
+    options, rest = parser.parse_known_args()
+    plusargs = [arg for arg in rest if arg.startswith("+")]
+    others = [arg for arg in rest if not arg.startswith("+")]
     if others:
         print(f"run_probe: unknown arguments {' '.join(others)}")
         return 2
-    os.makedirs(BUILD, exist_ok=True)
-    if not build():
+    folder = os.path.abspath(options.out)
+    os.makedirs(folder, exist_ok=True)
+    if not build(os.path.abspath(options.design), folder):
         return 1
-    return 0 if run(plusargs) else 1
+    return 0 if run(folder, plusargs) else 1
 
 
 if __name__ == "__main__":
