@@ -16,6 +16,23 @@ aksu_luf,setup_slack_ns,0.171797
 aksu_luf,synth_cells,13984
 aksu_luf,timed_endpoints,25710
 aksu_luf,wire_length_um,419538
+aksu_luf_1000,bench_factor_cycles,14678
+aksu_luf_1000,bench_load_cycles,4096
+aksu_luf_1000,bench_operand_latency_cycles,2
+aksu_luf_1000,bench_unload_cycles,4096
+aksu_luf_1000,cell_area_um2,3447.81
+aksu_luf_1000,core_area_um2,13609.1
+aksu_luf_1000,die_area_um2,84417.5
+aksu_luf_1000,excepted_endpoints,1469
+aksu_luf_1000,exceptions,16
+aksu_luf_1000,hold_slack_ns,0.006911
+aksu_luf_1000,max_delays_ns,13
+aksu_luf_1000,period_ns,1
+aksu_luf_1000,power_mw,290.496
+aksu_luf_1000,setup_slack_ns,0.077834
+aksu_luf_1000,synth_cells,14186
+aksu_luf_1000,timed_endpoints,25712
+aksu_luf_1000,wire_length_um,417682
 aksu_luf_eco,bench_factor_cycles,14678
 aksu_luf_eco,bench_load_cycles,4096
 aksu_luf_eco,bench_operand_latency_cycles,2
@@ -49,3 +66,19 @@ lu_bank,setup_slack_ns,0.024779
 lu_bank,synth_cells,19909
 lu_bank,timed_endpoints,17818
 lu_bank,wire_length_um,219977
+lu_bank_1000,bench_factor_cycles,14678
+lu_bank_1000,bench_load_cycles,4096
+lu_bank_1000,bench_operand_latency_cycles,2
+lu_bank_1000,bench_unload_cycles,4096
+lu_bank_1000,cell_area_um2,3482.04
+lu_bank_1000,core_area_um2,16649.5
+lu_bank_1000,die_area_um2,16929.4
+lu_bank_1000,excepted_endpoints,0
+lu_bank_1000,exceptions,4
+lu_bank_1000,hold_slack_ns,0.002764
+lu_bank_1000,period_ns,1
+lu_bank_1000,power_mw,65.5415
+lu_bank_1000,setup_slack_ns,0.003709
+lu_bank_1000,synth_cells,20336
+lu_bank_1000,timed_endpoints,17818
+lu_bank_1000,wire_length_um,210856
