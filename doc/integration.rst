@@ -736,7 +736,24 @@ scan data          scan_in[15:0],             east    4.0 ns in and out,    4.0 
 The AXI4-Lite budgets count against ``axil_clk`` in both grades. The
 measured figures elsewhere in this document (the hop slacks, the drops, the
 power and the view checks) are those of the 900 MHz grade. The grade's own
-figures come from its clean sign-off run.
+figures, from the layouts of commit 66415b2 (run record 020), are below.
+All rest on the abstract SRAM models and are estimates.
+
+==============================================  ==================  ==================
+Figure                                          1,000 MHz           900 MHz
+==============================================  ==================  ==================
+flat setup at SS, hold at SS and FF (ps),       +43.0, +16.6, +2.8  +103.9, +29.8, +8.4
+sign-off command's manner
+worst hop: setup at SS, hold at SS (ps)         +79.4, +16.6        +185.4, +48.6
+worst functional hop, setup at SS (ps)          +380.7              --
+static drop of both levels, VDD and VSS         1.92%, 2.02%        1.84%, 1.86%
+power at TT on the workload                     290.50 mW           262.10 mW
+partition power at TT                           65.54 mW            59.18 mW
+SLVT share, partition and top                   10.5%, 1.6%         0%, 0%
+==============================================  ==================  ==================
+
+The worst hop of both grades is a partition's ``scan_out`` link into a
+lockup latch, which opens on the falling edge and so has half a cycle.
 
 Choosing a grade
 ~~~~~~~~~~~~~~~~

@@ -1,6 +1,82 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is a 1,000 MHz grade of release 1.2's function and a drop-in
+for the tile: the outline, pins and pin order of release 1.1's top, its
+partition outline, quadrant placements, bumps and mesh. Both levels are
+synthesized from the patched copy of the sources that ``make`` writes for
+release 1.2, and laid out again by the released stage scripts with the
+grade's constraints and settings (records 019 and 020 in ``runs/``). The
+function, registers and ``ID`` are release 1.2's. Releases 1.1 and 1.2 are
+built as before, and ``make released-unchanged`` shows that no file that
+builds them differs from release 1.2's commit.
+
+Its figures come from the layouts of commit 66415b2 (record 020), remade by
+the clean ``make signoff THREADS=8`` of that commit.
+
+==========================================  ==============  ==============
+Figure                                      Release 1.3     Release 1.2
+==========================================  ==============  ==============
+clocks, core and AXI4-Lite (ns)             1.000, 2.000    1.111, 2.222
+partition sign-off                          PASS, 29        PASS, 28
+top sign-off                                PASS, 30        PASS, 30
+partition setup at SS, hold at FF (ps)      +3.7, +2.8      +24.8, +10.5
+top setup at SS, hold at FF (ps)            +77.8, +6.9     +171.8, +8.3
+flat, sign-off manner, setup, hold SS (ps)  +43.0, +16.6    +103.9, +29.8
+flat, sign-off manner, hold FF (ps)         +2.8            +8.4
+power, top with four partitions (mW)        290.50          262.10
+IR drop VDD and VSS, both levels (%)        1.92, 2.02      1.843, 1.864
+SLVT share, partition and top               10.5%, 1.6%     0%, 0%
+hold cells, top and partition               145, 214        201, 786
+global route overflow, top (tracks)         8, 29, 8        3, 5, 12
+chain lengths (bits)                        1,339 to 1,412  1,339 to 1,411
+==========================================  ==============  ==============
+
+Every figure rests on the abstract SRAM models and is an estimate. The
+flat figures of release 1.2 in the sign-off command's manner were not
+published with release 1.2; its released flat step, under the layout's aim,
+read +7.6 ps and +2.9 ps.
+
+What changed
+~~~~~~~~~~~~
+
+- The grade's constraints: external delays times 0.9, partition port
+  budgets of 750 ps, and SRAM power estimates scaled with the clock.
+- The grade's layout times without the layout's aim, opens SLVT cells to
+  timing repair from the clock tree on, fills with SLVT fillers too, and
+  keeps 30 ps of setup in hand in the partition's routed repair.
+- The top's operand bands are filled to 45%, with a soft blockage where
+  the ``opnd_in`` pins over the north stream buffer turn into the band.
+  That took the grade's first global route overflow from 22 to 8 tracks
+  and the top's VSS drop from 2.72% to 1.84%.
+- The partition has one hold cell at its SRAM inputs, where release 1.1
+  has 397.
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+Every check of the sign-off command at ``lu_bank_1000`` and
+``aksu_luf_1000``, the frozen outline, pins and pin order against release
+1.1 among them, with the bench at 1.000 ns; the flat timing of both grades
+in the sign-off command's manner and the grade's released-style flat
+timing; the scan shift through all 16 chains; the four-state reset
+simulation on the grade's netlists; the latency probe and the reset
+structure check; the drop budget, power split and SLVT share; the view
+check of the partition at SS, TT and FF and of the tile at SS and FF; the
+scan-enable slew; the hold and spare reports; ``make handoff-1000`` with
+its checks; CI.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+The top's global route overflow is open (``signoff/pending``), so release
+1.3 is not signed off in full. The drop of the grade's first layout, the
+figure before the band fix, was taken outside the repository. The rest is
+as for releases 1.1 and 1.2.
+
 Release 1.2
 -----------
 

@@ -43,6 +43,13 @@ Run  Commit   Stage reached        WNS     TNS    Hold   Overflow   DRC  Cells  
 018  115d5fd  top ECO sign-off     +171.8  0      +8.3   3 (GR)     0    21,563  84,418 (die)   018
 018  115d5fd  flat, routed         +7.6    0      +2.9   --         --   --      --             018
 018  115d5fd  release runs         +171.8  0      +8.3   3 (GR)     0    --      --             018
+019  8787196  partition placement  +46.8   0      --     --         --   21,614  16,929 (die)   019
+019  9b52b41  top placement        +95.3   0      --     --         --   17,409  84,418 (die)   019
+020  8787196  partition sign-off   -8.7    -33.6  --     0          0    22,350  16,929 (die)   020
+020  8787196  top, routed          +66.6   0      +8.5   22 (GR)    0    20,550  84,418 (die)   020
+020  66415b2  partition sign-off   +3.7    0      +2.8   0          0    22,397  16,929 (die)   020
+020  66415b2  top sign-off         +77.8   0      +6.9   8 (GR)     0    20,321  84,418 (die)   020
+020  66415b2  flat, sign-off way   +43.0   0      +2.8   --         --   --      --             020
 ===  =======  ===================  ======  =====  =====  =========  ===  ======  =============  ======
 
 RTL freeze
