@@ -17,7 +17,8 @@ clock named in the table.
 =================  =====  =========  =========================================
 Port               Dir    Clock      Function
 =================  =====  =========  =========================================
-clk                in     --         core clock, 900 MHz
+clk                in     --         core clock, 900 MHz (1,000 MHz in the
+                                     1,000 MHz grade, release 1.3)
 rst_n              in     --         core reset, active low, asynchronous
 axil_clk           in     --         register clock, ``clk`` divided by two,
                                      rising edges aligned with ``clk``
