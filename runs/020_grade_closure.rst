@@ -247,5 +247,31 @@ What was not checked
 Clean run
 ---------
 
-See the runs table for the clean ``make signoff THREADS=8`` of commit
-66415b2 and the release runs on its databases.
+One ``make signoff THREADS=8`` in a clean checkout of commit 66415b2 took
+128 minutes and ended with 49 steps passed and one failed. The sign-off
+command gave SIGNOFF PASS at ``lu_bank`` (28 checks), ``aksu_luf`` (29),
+``aksu_luf_eco`` (30), ``lu_bank_1000`` (29) and ``aksu_luf_1000`` (30).
+Releases 1.1 and 1.2 gave record 018's figures (partition +24.8 and
++10.5 ps, ECO top +171.8 and +8.3 ps, 262.10 mW, flat under the aim +7.6
+and +2.9 ps), and every figure of the grade's sign-off reports equals the
+working folder's above, simulation times aside. The flat timing in the
+sign-off command's manner gave the figures of the table above for both
+grades.
+
+::
+
+  signoff: released-unchanged FAILED
+   signoff/pending  |  1 +
+   tools/README.rst | 10 ++++++++++
+  signoff: failed: released-unchanged
+  49 passed, 1 failed
+
+The failed step was ``make released-unchanged``, which also compared
+release 1.2's pending list and tool notes, two documents that this release
+extends and that no build step reads. Commit 5424e33 leaves documents
+(``*.rst``, ``*.md``) and the pending list out of the comparison; the check
+then passes on 122 files and still fails on a changed stage script. No
+clean run has been made of that commit.
+
+``.ci/run`` with an empty HOME passed on a clean clone of 66415b2: 27
+checks, none failed, 22 minutes beside the clean sign-off run.

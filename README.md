@@ -57,7 +57,7 @@ estimates.
 | `aksu_luf` sign-off | SIGNOFF PASS | `aksu_luf_1000`: SIGNOFF PASS, 30 checks | `aksu_luf_eco`: SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks |
 | `lu_bank` setup at SS, hold at FF (estimate) | 0 or more | +3.7 ps, +2.8 ps | same | +24.8 ps, +10.5 ps |
 | `aksu_luf` setup at SS, hold at FF (estimate) | 0 or more | +77.8 ps, +6.9 ps | +171.8 ps, +8.3 ps | +171.8 ps, +8.3 ps |
-| flat timing of both levels, setup at SS, hold (estimate) | 0 or more | sign-off manner: setup +43.0 ps, hold +16.6 ps (SS) and +2.8 ps (FF); worst hop +79.4 ps (a lockup latch, half cycle), worst functional hop +380.7 ps, hop hold +16.6 ps | under the layout's aim (the released flat step): setup +7.6 ps, hold +2.9 ps; hops +114.2 ps and +10.6 ps. In the sign-off command's manner (`make flat-signoff-aksu_luf`, clean run of 66415b2): setup +103.9 ps, hold +29.8 ps (SS) and +8.4 ps (FF), hops +185.4 ps and +25.7 ps (FF) | under the layout's aim: setup +7.6 ps, hold +2.7 ps over both modes; hops +114.3 ps and +10.6 ps |
+| flat timing of both levels, setup at SS, hold (estimate) | 0 or more | sign-off manner: setup +43.0 ps, hold +16.6 ps (SS) and +2.8 ps (FF); worst hop +79.4 ps (a lockup latch, half cycle), worst functional hop +380.7 ps, hop hold +16.6 ps (SS) and +7.4 ps (FF) | under the layout's aim (the released flat step): setup +7.6 ps, hold +2.9 ps; hops +114.2 ps and +10.6 ps. In the sign-off command's manner (`make flat-signoff-aksu_luf`, clean run of 66415b2): setup +103.9 ps, hold +29.8 ps (SS) and +8.4 ps (FF), hops +185.4 ps and +25.7 ps (FF) | under the layout's aim: setup +7.6 ps, hold +2.7 ps over both modes; hops +114.3 ps and +10.6 ps |
 | hold cells | at most half of release 1.0's: 3,790 at the top, 1,727 a partition | 145 at the top, 214 a partition (1 at the SRAM inputs) | same | 201 at the top, 786 a partition |
 | spare cells | about 1% of each level's cells | 297 at the top, 220 a partition, all intact | 12 of the top's 297 used | 297 at the top, 220 a partition, all intact |
 | static IR drop, VDD and VSS (estimate) | 0.5% in `lu_bank`, 2.5% at the top, 3% in all | VDD 0.20% + 1.73% = 1.92%, VSS 0.18% + 1.84% = 2.02% | VDD 0.16% + 1.68% = 1.84%, VSS 0.16% + 1.70% = 1.86% | VDD 0.16% + 1.68% = 1.84%, VSS 0.16% + 1.70% = 1.86% |
@@ -120,20 +120,25 @@ sequence at the ports can reach are listed with their reasons in record
 012, and the one broken copy of the FACTORED logic that the ports cannot
 show in `eco/tb_tests.rst`.
 
-One clean `make signoff THREADS=8` on commit 115d5fd gave SIGNOFF PASS at
-`lu_bank`, at `aksu_luf` (release 1.1, unchanged) and at `aksu_luf_eco`
-(release 1.2), and ended with 28 steps passed and none failed; the flat
-timing of the changed top, the scan shift through its 16 chains, its view
-check and `make handoff-eco` with its check are among them. A first clean
-run of commit 6bf2012, whose sources are the same, gave the same figures.
-The release runs of the sign-off command (`signoff run --release`) give
-SIGNOFF PASS at `lu_bank` and `aksu_luf_eco` on the databases of the run
-of 115d5fd, and release 1.1's at `aksu_luf` stand in record 017. Commits
-after 115d5fd change documents, except one that makes the ECO net report
-read the DEF with the splice step's parser; run on the clean run's
-layouts, that commit's splice and net report give byte-identical files.
-`.ci/run` passes on clean clones of 115d5fd and dd67580. Releases 1.2, 1.1 and 1.0, their commits, runs and what was
-and was not checked are described in `doc/release.rst`.
+One clean `make signoff THREADS=8` on commit 66415b2 rebuilt releases
+1.1, 1.2 and 1.3 in 128 minutes and gave SIGNOFF PASS at `lu_bank` (28
+checks), `aksu_luf` (release 1.1, 29), `aksu_luf_eco` (release 1.2, 30),
+`lu_bank_1000` (29) and `aksu_luf_1000` (30), with record 018's figures for
+releases 1.1 and 1.2 and the grade's figures above. It ended with 49 steps
+passed and one failed: `make released-unchanged` also compared release
+1.2's tool notes and pending list, which are documents that no build step
+reads and which this release extends. Commit 5424e33 leaves documents and
+the pending list out of that check; it passes there, and still fails on a
+changed stage script. So one clean run has not yet passed every step on a
+single commit; the only step that failed is that check. The release runs
+of the sign-off command (`signoff run --release`) on the databases of the
+run of 66415b2 are given in record 020; those of `lu_bank` and
+`aksu_luf_eco` stand in record 018 and release 1.1's in record 017.
+`.ci/run` with an empty HOME passes on a clean clone of 66415b2 (27 checks,
+22 minutes, run beside the clean sign-off). Commits after 66415b2 change
+documents and that check only. Releases 1.3, 1.2, 1.1 and 1.0, their
+commits, runs and what was and was not checked are described in
+`doc/release.rst`.
 
 ## Running
 
