@@ -273,5 +273,9 @@ extends and that no build step reads. Commit 5424e33 leaves documents
 then passes on 122 files and still fails on a changed stage script. No
 clean run has been made of that commit.
 
+On the databases of that run, ``signoff run --release`` gave SIGNOFF PASS
+at ``lu_bank_1000`` (29 checks, 8.5 minutes) and at ``aksu_luf_1000`` (30
+checks, 12.4 minutes), each with ``-j 14`` and one after the other.
+
 ``.ci/run`` with an empty HOME passed on a clean clone of 66415b2: 27
 checks, none failed, 22 minutes beside the clean sign-off run.

@@ -132,7 +132,7 @@ the pending list out of that check; it passes there, and still fails on a
 changed stage script. So one clean run has not yet passed every step on a
 single commit; the only step that failed is that check. The release runs
 of the sign-off command (`signoff run --release`) on the databases of the
-run of 66415b2 are given in record 020; those of `lu_bank` and
+run of 66415b2 give SIGNOFF PASS at `lu_bank_1000` and `aksu_luf_1000` (record 020); those of `lu_bank` and
 `aksu_luf_eco` stand in record 018 and release 1.1's in record 017.
 `.ci/run` with an empty HOME passes on a clean clone of 66415b2 (27 checks,
 22 minutes, run beside the clean sign-off). Commits after 66415b2 change
