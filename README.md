@@ -134,8 +134,9 @@ single commit; the only step that failed is that check. The release runs
 of the sign-off command (`signoff run --release`) on the databases of the
 run of 66415b2 give SIGNOFF PASS at `lu_bank_1000` and `aksu_luf_1000` (record 020); those of `lu_bank` and
 `aksu_luf_eco` stand in record 018 and release 1.1's in record 017.
-`.ci/run` with an empty HOME passes on a clean clone of 66415b2 (27 checks,
-22 minutes, run beside the clean sign-off). Commits after 66415b2 change
+`.ci/run` with an empty HOME passes on clean clones of 66415b2 (27 checks,
+22 minutes, run beside the clean sign-off) and 33dedde (27 checks, 17
+minutes). Commits after 66415b2 change
 documents and that check only. Releases 1.3, 1.2, 1.1 and 1.0, their
 commits, runs and what was and was not checked are described in
 `doc/release.rst`.
