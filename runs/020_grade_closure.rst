@@ -240,9 +240,10 @@ What was not checked
   cell by the kit's RVT model under its own name.
 - The partition's hold margin at FF is thin (+2.8 ps at sign-off and in the
   flat timing). It meets, and no further hold margin was tried.
-- The release 1.1 and 1.2 figures of the sign-off command's flat manner were
-  taken on the clean run of 115d5fd (release 1.2's databases); the clean
-  run of 66415b2 remakes them.
+- The grade's released-style flat step (``make flat-timing-aksu_luf_1000``)
+  and its sign-off-manner step give the same figures, because the grade's
+  layout hooks already take the aim off. Both run; the second is redundant
+  for the grade and was kept so that both grades have the same steps.
 
 Clean run
 ---------
@@ -265,6 +266,20 @@ grades.
    tools/README.rst | 10 ++++++++++
   signoff: failed: released-unchanged
   49 passed, 1 failed
+
+The verdict lines of the clean run's five sign-off runs, then of the two
+release runs on its databases::
+
+  SIGNOFF PASS lu_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS aksu_luf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS aksu_luf_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  SIGNOFF PASS lu_bank_1000: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS aksu_luf_1000: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  SIGNOFF PASS lu_bank_1000: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS aksu_luf_1000: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The lock check has nothing to compare in a clone outside the project's
+folder and is not applicable there; it passed in the working folder's runs.
 
 The failed step was ``make released-unchanged``, which also compared
 release 1.2's pending list and tool notes, two documents that this release
