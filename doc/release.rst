@@ -86,7 +86,10 @@ What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
 The top's global route overflow is open (``signoff/pending``), so release
-1.3 is not signed off in full. The drop of the grade's first layout, the
+1.3 is not signed off in full. A fifth attempt at it, run as a trial and not
+committed, cleared every edge at the operand pins but left 2, 3 and 1
+tracks elsewhere in the column and cost 650 hold cells and one spare
+cluster (record 020). The drop of the grade's first layout, the
 figure before the band fix, was taken outside the repository. The rest is
 as for releases 1.1 and 1.2.
 

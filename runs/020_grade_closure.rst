@@ -100,6 +100,62 @@ over the partitions as needing sharper edges, against 1,431 in release
 The item stays in ``signoff/pending``. Because the attempt did not reach 0,
 it is not proposed for release 1.1.
 
+**A fifth attempt, as a trial.** A later reading of the eight edges found
+what they share. The mesh's M7 straps, 5.4 um apart across the column, come
+down to the rails through a stack of vias at every rail or track group, and
+each stack takes M2 to M6 tracks at its strap. Over the buffers only M6
+runs east-west, and across the VDD strap at x = 143.1 um it gives 4 to 7
+tracks a 0.57 um gcell, so the 173 nets from the pins over a buffer need
+about 20 um of depth to cross where the band gave them 13. Beside the
+buffers, cells under the VSS strap at x = 148.5 um took the M2 that its
+stacks leave. Repair then placed the buffers and hold cells behind those
+pins at the buffer's corner, and their wires crossed the straps in the
+band's outer rows again. The trial changed only the top's stages from
+global placement on, in a working copy of commit 3be43ad, and is not
+committed:
+
+- the flops of the pins over each buffer (173 at each end) got a block of
+  their own east of the buffer, deeper than the band;
+- a 4 um strip over the VSS strap beside each buffer was kept free of
+  cells along the bands (soft blockages);
+- repair's cells behind those pins were moved beside their flops before
+  legalization;
+- cells were kept from under the via stacks of the nine M7 straps in the
+  column (hard blockages 0.6 um wide).
+
+==============================================  ======  ======  ========  =====  ========
+Top (overflow in tracks)                        Before  After   Detailed  Hold   Spare
+                                                repair  repair  route     cells  clusters
+==============================================  ======  ======  ========  =====  ========
+landed layout (commit 66415b2)                  8       29      8         145    27
+blocks 24.8 um deep, no stack blockages         5       13      --        --     --
+blocks 24.8 um, stacks between the buffers      1       5       3         360    25
+blocks 19.7 um, stacks between the buffers      1       5       2         --     26
+blocks 19.7 um, stacks along the column         2       3       1         795    26
+==============================================  ======  ======  ========  =====  ========
+
+With the blocks, no edge at the operand pins overflows. The edges left are
+in the band's east end and, after repair, in the middle of the column,
+where the vertical layers are full among repair's buffers on the hops and
+on the stream buffers' data pins. The last trial's layout timer
+read +86.6 ps of setup at SS and +6.4 ps of hold at FF after detailed
+routing, and its views, scan-enable slew (143.0 ps), SLVT share (1.5%) and
+spare check passed. Two side effects stopped it short of a release. Hold
+repair added 595 cells at the operand inputs, against 53, and the operand
+stage's clock reached those ends later (171 ps against 145 ps on average),
+although the tree stage lifted the stage's 18 leaf nets as before. The
+cause was not analysed. The spare grid keeps clusters a pitch clear of
+fences, so the deeper blocks left one or two grid squares under a quarter
+free and without a cluster. The trial did not reach 0 either, so it was not
+taken into the release, which would have needed a new layout of the
+grade's top and another clean run. Its figures cannot be rebuilt from the
+repository.
+
+Release 1.1's three edges lie at the opnd_in pins at the same corner of
+the north band (x 143 to 148 um), so the blocks and the strip would serve
+it at its next full-layer change, once the hold cost at the operand inputs
+is explained and the blocks leave the spare grid its clusters.
+
 SLVT share
 ----------
 
@@ -233,7 +289,9 @@ Other checks of the grade
 What was not checked
 --------------------
 
-- The top's global route overflow (pending, above).
+- The top's global route overflow (pending, above). The fifth attempt's
+  figures come from a working copy that was not committed; its layouts
+  were not signed off and its flat timing, drop and power were not run.
 - The IR figures of the first layout were taken outside the repository with
   the final partition views; only their conclusion is here.
 - The grade's four-state reset simulation on its netlists models every

@@ -109,7 +109,9 @@ Open, with their figures in `signoff/pending`: the 1,000 MHz grade's top
 leaves 8 tracks of global route overflow before repair (29 after it, 8 in
 the detailed route stage's own route), after a fourth attempt at the
 cause that took the grade's first route from 22; with that item open,
-release 1.3 is not signed off in full. Release 1.1's top global route leaves
+release 1.3 is not signed off in full. A fifth attempt, run as a trial and
+not committed, cleared every edge at the operand pins and left 2, 3 and 1
+tracks elsewhere, but cost 650 hold cells and a spare cluster (record 020). Release 1.1's top global route leaves
 3 tracks of overflow before repair (5 after it, 12 in the detailed route
 stage's own route), one track at a time on gcell edges that have free
 tracks; detailed routing is clean. Release 1.2 keeps that routing. With
