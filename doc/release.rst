@@ -14,13 +14,13 @@ function, registers and ``ID`` are release 1.2's. Releases 1.1 and 1.2 are
 built as before, and ``make released-unchanged`` shows that no file that
 builds them differs from release 1.2's commit.
 
-Its figures come from the layouts of commit 66415b2 (record 020), remade
-identically by the clean ``make signoff THREADS=8`` of that commit, which
-also gave record 018's figures for releases 1.1 and 1.2. That run ended
-with 49 steps passed and one failed: the check that the files building
-releases 1.1 and 1.2 are unchanged also compared two documents, release
-1.2's pending list and tool notes, and commit 5424e33 leaves documents out
-of it. No clean run of that commit was made.
+Its figures come from the layouts of commit 66415b2 (record 020). The
+clean ``make signoff THREADS=8`` of commit 3be43ad remade those layouts
+with the same checksums, gave record 018's figures for releases 1.1 and
+1.2, and passed all 50 steps in 113 minutes. An earlier clean run of
+66415b2 failed one step, the check that the files building releases 1.1
+and 1.2 are unchanged, on two documents that no build step reads, which
+commit 5424e33 leaves out of it.
 
 ==========================================  ==============  ==============
 Figure                                      Release 1.3     Release 1.2
@@ -63,9 +63,9 @@ What changed
 Release runs
 ~~~~~~~~~~~~
 
-On the databases of the clean run of commit 66415b2, ``signoff run
---release`` gives SIGNOFF PASS at ``lu_bank_1000`` (29 checks) and at
-``aksu_luf_1000`` (30 checks). With the global route overflow open in
+On the databases of the clean runs of commits 66415b2 and 3be43ad,
+``signoff run --release`` gives SIGNOFF PASS at ``lu_bank_1000`` (29
+checks) and at ``aksu_luf_1000`` (30 checks). With the global route overflow open in
 ``signoff/pending``, release 1.3 is not signed off in full.
 
 What was checked

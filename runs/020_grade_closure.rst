@@ -10,9 +10,10 @@ signed off in full, because the top's global route still overflows by 8
 tracks (``signoff/pending``).
 
 The figures below come from the layouts of commit 66415b2, built in the
-working folder with ``THREADS=8`` (sign-off runs with ``-j 4`` and ``-j 6``),
-and the clean ``make signoff THREADS=8`` of that commit is given under
-Clean run. All figures rest on the abstract SRAM models and are estimates.
+working folder with ``THREADS=8`` (sign-off runs with ``-j 4`` and ``-j 6``).
+The clean ``make signoff THREADS=8`` runs of that commit and of commit
+3be43ad, given under Clean run, remade them with the same checksums. All
+figures rest on the abstract SRAM models and are estimates.
 
 How the grade is built
 ----------------------
@@ -343,8 +344,7 @@ The failed step was ``make released-unchanged``, which also compared
 release 1.2's pending list and tool notes, two documents that this release
 extends and that no build step reads. Commit 5424e33 leaves documents
 (``*.rst``, ``*.md``) and the pending list out of the comparison; the check
-then passes on 122 files and still fails on a changed stage script. No
-clean run has been made of that commit.
+then passes on 122 files and still fails on a changed stage script.
 
 On the databases of that run, ``signoff run --release`` gave SIGNOFF PASS
 at ``lu_bank_1000`` (29 checks, 8.5 minutes) and at ``aksu_luf_1000`` (30
@@ -352,3 +352,21 @@ checks, 12.4 minutes), each with ``-j 14`` and one after the other.
 
 ``.ci/run`` with an empty HOME passed on a clean clone of 66415b2: 27
 checks, none failed, 22 minutes beside the clean sign-off run.
+
+A second ``make signoff THREADS=8``, in a clean checkout of commit 3be43ad,
+took 113 minutes and passed all 50 steps, ``make released-unchanged``
+among them::
+
+  signoff: handoff-grade-selftest passed
+  50 passed, 0 failed
+
+It gave the same five verdict lines as the first run. The routed layouts of
+all five configurations have the same checksums as the first run's, and
+every sign-off figure of the five is the same, so releases 1.1 and 1.2 give
+record 018's figures and the grade gives the figures of this record. On its
+databases, ``signoff run --release`` gave SIGNOFF PASS at ``lu_bank_1000``
+(29 checks, 7.9 minutes) and at ``aksu_luf_1000`` (30 checks, 12.8
+minutes), each with ``-j 14`` and one after the other::
+
+  SIGNOFF PASS lu_bank_1000: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS aksu_luf_1000: 30 passed; not applicable: lock, antenna, rebuilt, faults

@@ -51,6 +51,10 @@ Run  Commit   Stage reached        WNS     TNS    Hold   Overflow   DRC  Cells  
 020  66415b2  top sign-off         +77.8   0      +6.9   8 (GR)     0    20,321  84,418 (die)   020
 020  66415b2  flat, sign-off way   +43.0   0      +2.8   --         --   --      --             020
 020  66415b2  release runs         +3.7    0      +2.8   8 (GR)     0    --      --             020
+020  3be43ad  partition sign-off   +3.7    0      +2.8   0          0    22,397  16,929 (die)   020
+020  3be43ad  top sign-off         +77.8   0      +6.9   8 (GR)     0    20,321  84,418 (die)   020
+020  3be43ad  flat, sign-off way   +43.0   0      +2.8   --         --   --      --             020
+020  3be43ad  release runs         +3.7    0      +2.8   8 (GR)     0    --      --             020
 020  3be43ad  top trial, routed    +86.6   0      +6.4   2 (GR)     --   --      84,418 (die)   020
 ===  =======  ===================  ======  =====  =====  =========  ===  ======  =============  ======
 

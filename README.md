@@ -29,8 +29,9 @@ pin order, partition outline, bumps and mesh (records 019 and 020). Its
 limits are the grade's (`signoff/*_1000.limits.toml`): every external delay
 is the 900 MHz figure times 0.9, the SRAM estimates scale with the clock,
 and every other limit and every cycle budget is the same. Its figures come
-from the layouts of commit 66415b2 and are remade by the clean `make
-signoff THREADS=8` of that commit given under Status. The flat figures of
+from the layouts of commit 66415b2, which the clean `make signoff
+THREADS=8` of commit 3be43ad given under Status remade with the same
+checksums. The flat figures of
 releases 1.1 and 1.2 were timed under the layout's aim, which read release
 1.2's worst flat path 96 ps worse than the sign-off command; the figures in
 the sign-off command's manner are given beside them.
@@ -122,24 +123,24 @@ sequence at the ports can reach are listed with their reasons in record
 012, and the one broken copy of the FACTORED logic that the ports cannot
 show in `eco/tb_tests.rst`.
 
-One clean `make signoff THREADS=8` on commit 66415b2 rebuilt releases
-1.1, 1.2 and 1.3 in 128 minutes and gave SIGNOFF PASS at `lu_bank` (28
-checks), `aksu_luf` (release 1.1, 29), `aksu_luf_eco` (release 1.2, 30),
-`lu_bank_1000` (29) and `aksu_luf_1000` (30), with record 018's figures for
-releases 1.1 and 1.2 and the grade's figures above. It ended with 49 steps
-passed and one failed: `make released-unchanged` also compared release
-1.2's tool notes and pending list, which are documents that no build step
-reads and which this release extends. Commit 5424e33 leaves documents and
-the pending list out of that check; it passes there, and still fails on a
-changed stage script. So one clean run has not yet passed every step on a
-single commit; the only step that failed is that check. The release runs
-of the sign-off command (`signoff run --release`) on the databases of the
-run of 66415b2 give SIGNOFF PASS at `lu_bank_1000` and `aksu_luf_1000` (record 020); those of `lu_bank` and
-`aksu_luf_eco` stand in record 018 and release 1.1's in record 017.
-`.ci/run` with an empty HOME passes on clean clones of 66415b2 (27 checks,
-22 minutes, run beside the clean sign-off) and 33dedde (27 checks, 17
-minutes). Commits after 66415b2 change
-documents and that check only. Releases 1.3, 1.2, 1.1 and 1.0, their
+One clean `make signoff THREADS=8` on commit 3be43ad rebuilt releases
+1.1, 1.2 and 1.3 in 113 minutes, passed all 50 steps and gave SIGNOFF PASS
+at `lu_bank` (28 checks), `aksu_luf` (release 1.1, 29), `aksu_luf_eco`
+(release 1.2, 30), `lu_bank_1000` (29) and `aksu_luf_1000` (30), with
+record 018's figures for releases 1.1 and 1.2. Its five routed layouts
+have the same checksums as those of the earlier clean run of 66415b2, and
+its sign-off figures are the same, so the grade's figures above hold for
+both commits. That earlier run failed one step, `make released-unchanged`,
+on two documents that no build step reads, which commit 5424e33 leaves out
+of the check. The release runs of the sign-off command (`signoff run
+--release`) on the databases of the run of 3be43ad give SIGNOFF PASS at
+`lu_bank_1000` (29 checks) and `aksu_luf_1000` (30) (record 020); those of
+`lu_bank` and `aksu_luf_eco` stand in record 018 and release 1.1's in
+record 017. `.ci/run` with an empty HOME passes on clean clones of 66415b2
+(27 checks, 22 minutes, run beside the clean sign-off) and 33dedde (27
+checks, 17 minutes). Commits after 3be43ad change documents and the
+pending list only.
+Releases 1.3, 1.2, 1.1 and 1.0, their
 commits, runs and what was and was not checked are described in
 `doc/release.rst`.
 
