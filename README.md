@@ -137,9 +137,9 @@ of the check. The release runs of the sign-off command (`signoff run
 `lu_bank_1000` (29 checks) and `aksu_luf_1000` (30) (record 020); those of
 `lu_bank` and `aksu_luf_eco` stand in record 018 and release 1.1's in
 record 017. `.ci/run` with an empty HOME passes on clean clones of 66415b2
-(27 checks, 22 minutes, run beside the clean sign-off) and 33dedde (27
-checks, 17 minutes). Commits after 3be43ad change documents and the
-pending list only.
+(27 checks, 22 minutes, run beside the clean sign-off), 33dedde (27
+checks, 17 minutes) and a79382e (27 checks, 18 minutes). Commits after
+3be43ad change documents and the pending list only.
 Releases 1.3, 1.2, 1.1 and 1.0, their
 commits, runs and what was and was not checked are described in
 `doc/release.rst`.
