@@ -31,10 +31,10 @@ is the 900 MHz figure times 0.9, the SRAM estimates scale with the clock,
 and every other limit and every cycle budget is the same. Its figures come
 from the layouts of commit 66415b2, which the clean `make signoff
 THREADS=8` of commit 3be43ad given under Status remade with the same
-checksums. The flat figures of
-releases 1.1 and 1.2 were timed under the layout's aim, which read release
-1.2's worst flat path 96 ps worse than the sign-off command; the figures in
-the sign-off command's manner are given beside them.
+checksums. The flat figures of releases 1.1 and 1.2 were timed under the
+layout's aim, which read release 1.2's worst flat path 96 ps worse than the
+sign-off command; the figures in the sign-off command's manner are given
+beside them.
 
 Release 1.2 adds `STATUS.FACTORED` and the `ID` revision by a metal-only
 change of release 1.1's routed top on its spare cells (record 018 in
@@ -108,40 +108,39 @@ flat timing of both grades in the sign-off command's manner.
 
 Open, with their figures in `signoff/pending`: the 1,000 MHz grade's top
 leaves 8 tracks of global route overflow before repair (29 after it, 8 in
-the detailed route stage's own route), after a fourth attempt at the
-cause that took the grade's first route from 22; with that item open,
-release 1.3 is not signed off in full. A fifth attempt, run as a trial and
-not committed, cleared every edge at the operand pins and left 2, 3 and 1
-tracks elsewhere, but cost 650 hold cells and a spare cluster (record 020). Release 1.1's top global route leaves
-3 tracks of overflow before repair (5 after it, 12 in the detailed route
-stage's own route), one track at a time on gcell edges that have free
-tracks; detailed routing is clean. Release 1.2 keeps that routing. With
-that item open, releases 1.1 and 1.2 are not signed off in full: the
-sign-off command gives SIGNOFF PASS at every level, but the closure's goal
-of a global route without overflow is not met. Mutant survivors that no
-sequence at the ports can reach are listed with their reasons in record
-012, and the one broken copy of the FACTORED logic that the ports cannot
-show in `eco/tb_tests.rst`.
+the detailed route stage's own route), after a fourth attempt at the cause
+that took the grade's first route from 22; with that item open, release 1.3
+is not signed off in full. A fifth attempt, run as a trial and not
+committed, cleared every edge at the operand pins and left 2, 3 and 1
+tracks elsewhere, but cost 650 hold cells and a spare cluster (record 020).
+Release 1.1's top global route leaves 3 tracks of overflow before repair (5
+after it, 12 in the detailed route stage's own route), one track at a time
+on gcell edges that have free tracks; detailed routing is clean. Release
+1.2 keeps that routing. With that item open, releases 1.1 and 1.2 are not
+signed off in full: the sign-off command gives SIGNOFF PASS at every level,
+but the closure's goal of a global route without overflow is not met.
+Mutant survivors that no sequence at the ports can reach are listed with
+their reasons in record 012, and the one broken copy of the FACTORED logic
+that the ports cannot show in `eco/tb_tests.rst`.
 
-One clean `make signoff THREADS=8` on commit 3be43ad rebuilt releases
-1.1, 1.2 and 1.3 in 113 minutes, passed all 50 steps and gave SIGNOFF PASS
-at `lu_bank` (28 checks), `aksu_luf` (release 1.1, 29), `aksu_luf_eco`
+One clean `make signoff THREADS=8` on commit 3be43ad rebuilt releases 1.1,
+1.2 and 1.3 in 113 minutes, passed all 50 steps and gave SIGNOFF PASS at
+`lu_bank` (28 checks), `aksu_luf` (release 1.1, 29), `aksu_luf_eco`
 (release 1.2, 30), `lu_bank_1000` (29) and `aksu_luf_1000` (30), with
-record 018's figures for releases 1.1 and 1.2. Its five routed layouts
-have the same checksums as those of the earlier clean run of 66415b2, and
-its sign-off figures are the same, so the grade's figures above hold for
-both commits. That earlier run failed one step, `make released-unchanged`,
-on two documents that no build step reads, which commit 5424e33 leaves out
-of the check. The release runs of the sign-off command (`signoff run
+record 018's figures for releases 1.1 and 1.2. Its five routed layouts have
+the same checksums as those of the earlier clean run of 66415b2, and its
+sign-off figures are the same, so the grade's figures above hold for both
+commits. That earlier run failed one step, `make released-unchanged`, on
+two documents that no build step reads, which commit 5424e33 leaves out of
+the check. The release runs of the sign-off command (`signoff run
 --release`) on the databases of the run of 3be43ad give SIGNOFF PASS at
 `lu_bank_1000` (29 checks) and `aksu_luf_1000` (30) (record 020); those of
 `lu_bank` and `aksu_luf_eco` stand in record 018 and release 1.1's in
 record 017. `.ci/run` with an empty HOME passes on clean clones of 66415b2
-(27 checks, 22 minutes, run beside the clean sign-off), 33dedde (27
-checks, 17 minutes) and a79382e (27 checks, 18 minutes). Commits after
-3be43ad change documents and the pending list only.
-Releases 1.3, 1.2, 1.1 and 1.0, their
-commits, runs and what was and was not checked are described in
+(27 checks, 22 minutes, run beside the clean sign-off), 33dedde (27 checks,
+17 minutes) and a79382e (27 checks, 18 minutes). Commits after 3be43ad
+change documents and the pending list only. Releases 1.3, 1.2, 1.1 and 1.0,
+their commits, runs and what was and was not checked are described in
 `doc/release.rst`.
 
 ## Running
