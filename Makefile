@@ -377,3 +377,18 @@ include flow/handoff_1000.mk
 SIGNOFF_STEPS += released-unchanged signoff-lu_bank_1000 signoff-aksu_luf_1000 bumps-1000 $(GRADE_1000_SIGNOFF_STEPS) \
   handoff-1000 handoff-check-1000 handoff-grade-selftest
 CI_TARGETS += design-lu_bank_1000 design-aksu_luf_1000 ci-lu_bank_1000 early-lu_bank_1000 $(GRADE_1000_CI_TARGETS)
+
+# Release 1.4, revision B of the 900 MHz top. Its fragments read what
+# releases 1.1 and 1.2 build and add rules of their own, which the earlier
+# releases never read.
+include flow/aksu_luf_b.mk
+include flow/aksu_luf_b_checks.mk
+include flow/handoff_b.mk
+include flow/released.mk
+include flow/hop_groups.mk
+
+# Revision B's steps of make signoff come after those of the earlier
+# releases, whose files and layouts they check first
+SIGNOFF_STEPS += $(RELEASED_SIGNOFF_STEPS) signoff-aksu_luf_b route-overflow-b route-overflow-selftest strap-tracks-b \
+  $(AKSU_LUF_B_SIGNOFF_STEPS) hop-groups $(HANDOFF_B_SIGNOFF_STEPS)
+CI_TARGETS += design-aksu_luf_b route-overflow-selftest $(AKSU_LUF_B_CI_TARGETS) $(RELEASED_CI_TARGETS)
