@@ -18,9 +18,15 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
+# Keep this route's report apart, since the repair's routes below write
+# theirs under the same name
+file delete $report_dir/7_detail_route_congestion.rpt $report_dir/7_detail_route_congestion_own.rpt
 puts "overflow count: own route of detailed routing begins"
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/7_detail_route_congestion.rpt
 puts "overflow count: own route of detailed routing ends"
+if {[file exists $report_dir/7_detail_route_congestion.rpt]} {
+  file copy -force $report_dir/7_detail_route_congestion.rpt $report_dir/7_detail_route_congestion_own.rpt
+}
 
 detailed_route \
   -bottom_routing_layer M2 \

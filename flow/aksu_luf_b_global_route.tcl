@@ -25,7 +25,9 @@ set_global_routing_layer_adjustment M4-M7 0.10
 
 # Route, and stop where a gcell edge is short of physical tracks
 # The overflow that is left over the derated capacity is reported and has
-# free tracks under it, and counted between the marker lines.
+# free tracks under it, and counted between the marker lines. The router
+# writes no report of a route without overflow, so earlier ones go first.
+file delete $report_dir/6_global_route_congestion.rpt $report_dir/6_global_route_congestion_repaired.rpt
 puts "overflow count: first route begins"
 global_route \
   -congestion_iterations 100 \
