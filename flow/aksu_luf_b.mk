@@ -66,7 +66,7 @@ $(eval $(call aksu_luf_b_stage,6_global_route,$(AKSU_LUF_B)/5_cts.def,flow/aksu_
   $(LU_BANK_SLOW_LIB) $(LU_BANK_FAST_LIB) $(AKSU_LUF_B_BACK_FLOW)))
 $(eval $(call aksu_luf_b_stage,7_detail_route,$(AKSU_LUF_B)/6_global_route.def,flow/aksu_luf_b_detail_route.tcl,AKSU_LUF_B_REPAIR_ENV,\
   $(LU_BANK_SLOW_LIB) $(LU_BANK_FAST_LIB) $(AKSU_LUF_B_BACK_FLOW)))
-$(eval $(call aksu_luf_b_stage,8_final,$(AKSU_LUF_B)/7_detail_route.def,flow/aksu_luf_final.tcl,AKSU_LUF_B_ENV,$(AKSU_LUF_FLOW)))
+$(eval $(call aksu_luf_b_stage,8_final,$(AKSU_LUF_B)/7_detail_route.def,flow/aksu_luf_b_final.tcl,AKSU_LUF_B_ENV,$(AKSU_LUF_FLOW)))
 
 # The bump feed points come with the floorplan
 $(AKSU_LUF_B)/power_sources.toml: $(AKSU_LUF_B)/1_floorplan.def

@@ -37,8 +37,13 @@ puts "cts: [llength $buffer_pins] stream buffer clock pins held off the tree"
 # Build both trees
 # The partitions' clock pins are sinks whose views give the latency inside
 # the partition, which the tree builder balances against the registers.
+# Leaves take at most 32 registers: with the builder's own clusters of some
+# 40, the operand stage led the mean by 31 ps at most after every lift. The
+# trunks keep the default spacing, because the twelve gated trees of the
+# unload FIFO start in one spot of the column, where their wider rule left
+# a vertical edge over the route's reserve.
 clock_tree_synthesis \
-  -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_size 32 \
+  -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_size 32 -apply_ndr none \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -381,6 +386,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "scan: chain $chain takes [llength $segment] top flops in tree order[expr {$axil_lockup ne "NULL" ? " and [llength $axil_order] axil_clk flops" : ""}]"
 }
 remove_unloaded_buffers $old_nets
+
+# Spread the unload FIFO's clock gates over the column
+# Each of the twelve entries spans the middle of the column, so the tree
+# builder put every entry's gate and root buffer at the same point, and the
+# trunks of all twelve trees left it on the same vertical tracks. Each gate
+# and its root buffer move to a column of their own across the width.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match {*u_fifo.g_entry*u_icg} [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+set index 0
+foreach gate $gates {
+  set x [expr {round((136.0 + $index * 40.0 / ([llength $gates] - 1)) * $dbu)}]
+  lassign [$gate getLocation] old_x y
+  $gate setLocation $x $y
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set root [$iterm getInst]
+    if {$root ne $gate && [string match BUF* [[$root getMaster] getName]]} {
+      $root setLocation $x [expr {$y + round(0.27 * $dbu)}]
+    }
+  }
+  incr index
+}
+puts "cts: [llength $gates] clock gates of the unload FIFO spread over the column"
 join_operand_blocks "clock tree"
 detailed_placement
 estimate_parasitics -placement

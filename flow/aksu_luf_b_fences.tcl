@@ -292,7 +292,8 @@ proc move_spare_clusters {record_file} {
 # repair, all 256 nets ran north and south along x 144 to 150 um and took
 # every vertical track there. Each net gets a repeater beside its buffer,
 # in columns spread over the width east of the straps at the buffer's edge,
-# so that the long vertical runs spread with them.
+# and the bit's multiplexer stands in the same column at mid-height, so that
+# the long vertical runs spread with them.
 proc plan_read_data_repeaters {x0 x1 columns} {
   global block die_height
   set master BUFx4f_ASAP7_75t_R
@@ -317,6 +318,20 @@ proc plan_read_data_repeaters {x0 x1 columns} {
       set y [expr {$row_y + ($index / $columns) * 0.54 * ($south ? 1 : -1)}]
       insert_buffer -buffer_cell $master -net [[$iterm getNet] getName] -location [list $x $y] \
         -buffer_name read_repeater -net_name read_data
+
+      # Put the bit's read multiplexer in the same column, midway
+      set middle_y [expr {$die_height / 2 + ($index / $columns) * 0.54}]
+      foreach repeater_pin [[$iterm getNet] getITerms] {
+        if {[$repeater_pin getIoType] ne "INPUT"} {
+          continue
+        }
+        foreach load [[[[$repeater_pin getInst] findITerm Y] getNet] getITerms] {
+          set cell [$load getInst]
+          if {[$load getIoType] eq "INPUT" && ![regexp {^BUF} [[$cell getMaster] getName]]} {
+            $cell setLocation [dbu $x] [dbu $middle_y]
+          }
+        }
+      }
       incr index
       incr count
     }

@@ -12,11 +12,14 @@ draw_stack_blockages
 set strips [draw_revision_fences]
 draw_strips $strips
 
-# Place as the released stage does
+# Place as the released stage does, at a density of 0.50
+# At the released 0.55 the middle of the column, between the stream
+# buffers, left one or two vertical edges a route over the reserve.
+set place_density 0.50
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
-global_placement -timing_driven -routability_driven -density 0.55
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Stitch the chains by location
 source flow/aksu_luf_stitch.tcl
@@ -43,7 +46,7 @@ move_spare_clusters $build_dir/spare_cells.tsv
 plan_read_data_repeaters 150.0 178.0 14
 
 # Place once more around the clusters and the new links
-global_placement -timing_driven -routability_driven -density 0.55 -incremental
+global_placement -timing_driven -routability_driven -density $place_density -incremental
 estimate_parasitics -placement
 
 # Check the constraints, macros and supplies of the placed design
