@@ -136,3 +136,15 @@ route-overflow-selftest: tools/route_overflow.py
 strap-tracks-b: scripts/strap_tracks.tcl $(abspath $(AKSU_LUF_B)/3_global_place.odb)
 	$(AKSU_LUF_B_ENV) STRAP_STAGE=3_global_place STRAP_REACH=40 STRAP_REPORT=$(AKSU_LUF_B)/reports/strap_tracks.rpt \
 	  $(call layout,scripts/strap_tracks.tcl) 2>&1 | tee $(AKSU_LUF_B)/logs/strap_tracks.log
+
+# Congestion maps of the globally routed top at the operand pins and in the
+# middle of the column, for revision B and for release 1.1
+.PHONY: congestion-maps-b
+CONGESTION_AREAS := north {128 230 184 272.16} south {128 0 184 42} column {128 80 184 195}
+congestion-maps-b: scripts/congestion_map.tcl $(abspath $(AKSU_LUF_B)/6_global_route.def $(AKSU_LUF)/6_global_route.def)
+	@mkdir -p $(AKSU_LUF_B)/logs
+	for level in aksu_luf_b aksu_luf; do \
+	  MAP_DEF=$(BUILD)/$$level/6_global_route.def MAP_LEFS='$(AKSU_LUF_B_MACRO_LEFS)' MAP_AREAS='$(CONGESTION_AREAS)' \
+	    MAP_RESOLUTION=0.05 MAP_PREFIX=doc/images/$${level}_congestion QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -gui -exit scripts/congestion_map.tcl 2>&1 | tee $(AKSU_LUF_B)/logs/congestion_map_$$level.log; \
+	done

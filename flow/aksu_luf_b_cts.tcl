@@ -228,6 +228,63 @@ for {set round 0} {$round <= 8} {incr round} {
   estimate_parasitics -placement
 }
 
+# Clock the operand output stage late
+# The opnd_out budgets count from the register nearest the mean arrival at
+# both corners, which at FF arrived 28 ps after the mean, while stage 2
+# arrived 14 ps before it. The detailed route stage's repair then put a
+# hold cell on nearly every output, and those cells, driving the ports,
+# took 18 to 23 ps more than the tile's view gives at a 20 fF load. Each
+# leaf that clocks only stage 2 gets one buffer more ahead of it, until the
+# stage follows the mean by the aim at FF. Stage 2's inputs, a cycle down
+# the column from stage 1, take hold cells as it lags; of the aims tried
+# (10, 15 and 20 ps) 15 ps left the fewest hold cells in all.
+set output_lag 15.0
+set output_flops {}
+foreach inst [$block getInsts] {
+  if {[string match {u_opnd.stage2*} [string map {\\ {}} [$inst getName]]] && [string match SDF* [[$inst getMaster] getName]]} {
+    lappend output_flops $inst
+  }
+}
+set output_leaves {}
+foreach inst $output_flops {
+  set net [[$inst findITerm CLK] getNet]
+  set only_stage 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $output_flops [$iterm getInst]] < 0
+        && ![string match spare_* [[$iterm getInst] getName]]} {
+      set only_stage 0
+    }
+  }
+  if {$only_stage && [lsearch -exact $output_leaves $net] < 0} {
+    lappend output_leaves $net
+  }
+}
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+for {set round 0} {$round <= 3} {incr round} {
+  set register_mean [mean_clock_arrival core_clk $stage_corner]
+  set arrivals [lmap inst $output_flops {clock_arrival [string map {\\ {}} [$inst getName]]/CLK core_clk $stage_corner}]
+  set lag [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $register_mean}]
+  puts [format "cts: operand stage 2 follows the registers by %.1f ps at %s on %d leaf nets" $lag $stage_corner [llength $output_leaves]]
+  if {$lag >= $output_lag || $round == 3} {
+    break
+  }
+  set index 0
+  foreach net $output_leaves {
+    set leaf_buffer [net_driver $net]
+    set delay [odb::dbInst_create $block $delay_master stage2_clock_delay_${round}_$index]
+    $delay setLocation {*}[$leaf_buffer getLocation]
+    $delay setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block stage2_clock_${round}_$index]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$delay findITerm Y] connect $delay_net
+    [$leaf_buffer findITerm A] disconnect
+    [$leaf_buffer findITerm A] connect $delay_net
+    incr index
+  }
+  estimate_parasitics -placement
+}
+
 # Read a view's clock tree path at zero input slew, the mean of rise and fall
 proc view_clock_latency {lib_file} {
   set channel [open $lib_file]
@@ -374,6 +431,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     move_lockup $axil_lockup [lindex $segment end]
     set previous [link_scan_segment [pin_net $axil_lockup Q] $axil_order old_nets]
+
+    # End the chain behind a lockup latch of the axil_clk flops
+    # scan_out's budget counts from the core clock's mean, which the axil
+    # tree reaches some 70 ps earlier at FF, so the chain's end took three
+    # to five hold cells, and the tile's view then read its output 2.1%
+    # early at FF. From a latch open on the low phase the output changes
+    # half a cycle later.
+    set last [lindex $axil_order end]
+    set end_lockup [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] scan_lockup_axil_out_$chain]
+    $end_lockup setPlacementStatus PLACED
+    [$end_lockup findITerm D] connect $previous
+    move_lockup $end_lockup $last
+    set previous [odb::dbNet_create $block scan_axil_out_$chain]
+    [$end_lockup findITerm Q] connect $previous
   }
 
   # Move scan_out to the new end of the chain
@@ -401,7 +472,7 @@ foreach inst [$block getInsts] {
 set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
 set index 0
 foreach gate $gates {
-  set x [expr {round((136.0 + $index * 40.0 / ([llength $gates] - 1)) * $dbu)}]
+  set x [expr {round((136.0 + $index * 40.0 / max(1, [llength $gates] - 1)) * $dbu)}]
   lassign [$gate getLocation] old_x y
   $gate setLocation $x $y
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
