@@ -390,5 +390,5 @@ include flow/hop_groups.mk
 # Revision B's steps of make signoff come after those of the earlier
 # releases, whose files and layouts they check first
 SIGNOFF_STEPS += $(RELEASED_SIGNOFF_STEPS) signoff-aksu_luf_b route-overflow-b route-overflow-selftest strap-tracks-b \
-  $(AKSU_LUF_B_SIGNOFF_STEPS) hop-groups $(HANDOFF_B_SIGNOFF_STEPS)
+  $(AKSU_LUF_B_SIGNOFF_STEPS) ir-peak-b hop-groups $(HANDOFF_B_SIGNOFF_STEPS)
 CI_TARGETS += design-aksu_luf_b route-overflow-selftest $(AKSU_LUF_B_CI_TARGETS) $(RELEASED_CI_TARGETS)

@@ -145,6 +145,15 @@ congestion-maps-b: scripts/congestion_map.tcl $(abspath $(AKSU_LUF_B)/6_global_r
 	@mkdir -p $(AKSU_LUF_B)/logs
 	for level in aksu_luf_b aksu_luf; do \
 	  MAP_DEF=$(BUILD)/$$level/6_global_route.def MAP_LEFS='$(AKSU_LUF_B_MACRO_LEFS)' MAP_AREAS='$(CONGESTION_AREAS)' \
-	    MAP_RESOLUTION=0.05 MAP_PREFIX=doc/images/$${level}_congestion QT_QPA_PLATFORM=offscreen \
+	    MAP_RESOLUTION=0.1 MAP_PREFIX=doc/images/$${level}_congestion QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -gui -exit scripts/congestion_map.tcl 2>&1 | tee $(AKSU_LUF_B)/logs/congestion_map_$$level.log; \
 	done
+
+# Peak static drop of each rail of the top, over the die and in the operand
+# bands at the south and north ends of the column, for release 1.1 and for
+# revision B, from their sign-off runs
+.PHONY: ir-peak-b
+IR_PEAK_AREAS := --area south_band=146.8,0,180.09,27 --area north_band=146.8,245,180.09,272.16
+ir-peak-b: scripts/ir_peak.py
+	python3 scripts/ir_peak.py $(AKSU_LUF_SIGNOFF_OUT) $(IR_PEAK_AREAS)
+	python3 scripts/ir_peak.py $(AKSU_LUF_B_SIGNOFF_OUT) $(IR_PEAK_AREAS)
