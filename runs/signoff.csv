@@ -33,6 +33,23 @@ aksu_luf_1000,setup_slack_ns,0.077834
 aksu_luf_1000,synth_cells,14186
 aksu_luf_1000,timed_endpoints,25712
 aksu_luf_1000,wire_length_um,417682
+aksu_luf_b,bench_factor_cycles,14678
+aksu_luf_b,bench_load_cycles,4096
+aksu_luf_b,bench_operand_latency_cycles,2
+aksu_luf_b,bench_unload_cycles,4096
+aksu_luf_b,cell_area_um2,3582.93
+aksu_luf_b,core_area_um2,13609.1
+aksu_luf_b,die_area_um2,84417.5
+aksu_luf_b,excepted_endpoints,1469
+aksu_luf_b,exceptions,16
+aksu_luf_b,hold_slack_ns,0.006637
+aksu_luf_b,max_delays_ns,13.333
+aksu_luf_b,period_ns,1.111
+aksu_luf_b,power_mw,261.948
+aksu_luf_b,setup_slack_ns,0.170825
+aksu_luf_b,synth_cells,13963
+aksu_luf_b,timed_endpoints,25714
+aksu_luf_b,wire_length_um,424171
 aksu_luf_eco,bench_factor_cycles,14678
 aksu_luf_eco,bench_load_cycles,4096
 aksu_luf_eco,bench_operand_latency_cycles,2
