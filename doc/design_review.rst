@@ -395,3 +395,83 @@ fixes. What needs the grade's own placed layout is given in run record 019.
      - minor
      - The rule is the ratio of the clock frequencies, 0.9.
      - The grade's locked limits and its constraints.
+
+Review of release 1.4
+---------------------
+
+The plan of revision B, which lays out the 900 MHz top again with the
+cause of its global route overflow designed out, was reviewed against
+record 020's trial and against the scripts and checks of the earlier
+releases. Run records 021 and 022 give what needs revision B's own layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The released-files check does not cover the Makefile's rules, which
+       revision B extends. A shared make variable could rebuild release
+       1.1's top differently and pass; release 1.2's change finds its
+       spares by query on that top, so it would change silently, and
+       nothing compared release 1.3's results at all.
+     - serious
+     - ``make released-unchanged-1.3`` compares every file of release
+       1.3's commit 78d0aaa under the flow, constraint, tool, script,
+       sign-off, ECO, design, RTL and testbench folders, and requires the
+       Makefile to keep every line of that commit. ``make
+       released-layouts`` compares the routed layouts of the five released
+       configurations with the checksums of the clean run of 3be43ad.
+     - The clean ``make signoff`` of revision B's commit (record 022),
+       and the selftests, which fail on an older commit and on a Makefile
+       with a line removed or changed, and on a changed checksum.
+   * - B2
+     - Exclusive block fences keep out the leaf buffers, hold cells and
+       repair buffers created after grouping. They land south of the block
+       or east across the VDD strap, take the strap crossings again and
+       lengthen the leaf wires. With a hold budget of zero, 26 ps of lost
+       lead cost 542 hold cells in the trial.
+     - serious
+     - Cells created on a fence's nets join it before each legalization,
+       and those behind the pins over the buffer move onto their
+       registers. The blocks are sized for one cell a pin beside their
+       registers. Stage 1's lead is measured after the tree, over the
+       block and the band apart, and each is lifted until it leads.
+     - Record 021: lead at FF 40.6 ps over the block and 38.0 ps over the
+       band; stage 1's hold cells in record 022.
+   * - B3
+     - ``[frozen]`` keeps pins, pin order and outline only. A moved grid or
+       a partition one site off would pass.
+     - minor
+     - ``[frozen]`` of ``aksu_luf_b`` also keeps V7, M8, V8 and M9 against
+       release 1.1's routed top, and ``make check-placements-b`` compares
+       the origins and orientations of the four partitions and two stream
+       buffers with release 1.1's.
+     - The frozen check of ``aksu_luf_b`` (7 items) and ``make
+       check-placements-b``, whose selftest catches a partition moved by
+       one site, one flipped and a buffer missing.
+   * - B4
+     - "About 20 um" of block depth holds only at 7 M6 tracks a gcell; at 4
+       tracks 173 nets need about 35 um.
+     - minor
+     - The depth follows from the tracks that the router leaves at the
+       strap over the buffer, counted on the first placed database, less
+       the other nets that cross there.
+     - Record 021: 7.49 free tracks by shape at the VDD strap, 4 on the
+       router's overflowing edges, 0.26 other nets, a block 26.46 um deep.
+       This router's gcell is 0.57 um, so 4 tracks a gcell give 24.7 um,
+       where the plan's 35 um counts 0.81 um a track row.
+   * - B5
+     - The gate counted overflow before and after the repair only, while
+       release 1.1's largest count (12 tracks) came from the detailed route
+       stage's own route.
+     - minor
+     - ``make route-overflow-b`` counts all three routes from the stage
+       logs, between marker lines that the stage scripts print, and fails
+       on overflow, on a route that never ended and on a line it cannot
+       read.
+     - Record 022, and ``make route-overflow-selftest``.
