@@ -760,8 +760,45 @@ Choosing a grade
 ~~~~~~~~~~~~~~~~
 
 Take the grade that matches the tile's core clock: release 1.3 where the
-tile runs at 1,000 MHz, and release 1.2 where it runs at 900 MHz. Both have
-the same interface, so neither the software nor the tile's netlist changes
-when you move from one to the other. You exchange only the block's
-hand-off, and you must time the tile with the views and constraints of the
-grade that you take. The grade's hand-off is built by ``make handoff-1000``.
+tile runs at 1,000 MHz, and release 1.4 (revision B, below) where it runs
+at 900 MHz; release 1.2 stays valid at 900 MHz. All three have the same
+interface, so neither the software nor the tile's netlist changes when you
+move from one to another. You exchange only the block's hand-off, and you
+must time the tile with the views and constraints of the release that you
+take. The grade's hand-off is built by ``make handoff-1000``.
+
+Revision B
+----------
+
+Release 1.4 is revision B of the 900 MHz top: release 1.2's block laid out
+again on release 1.1's partition. Nothing changes at the pins. The
+function, the registers, the ``ID`` value (0x4C554602), the pins, their
+order and layers, the outline, the partition placements and orientations,
+the bumps, the M8 and M9 mesh, every budget of the 900 MHz grade and every
+cycle count are those of release 1.2, and the sign-off command checks the
+pins, pin order, outline, V7, M8, V8 and M9 against release 1.1's routed
+top. You place, connect, program and time it as release 1.2.
+
+What you take from revision B is its own hand-off (``make handoff-b``):
+the top's GDS, netlist and parasitics, the tile views at SS and FF and the
+constraints written on its final database, beside release 1.1's partition
+views, netlist and parasitics, and its flat timing reports. Every file
+names revision B. The tile views were checked against the extracted layout
+at SS and FF (``make check-views-aksu_luf_b``). Its scan chains are
+stitched again, so their order and lengths come from revision B's netlist:
+chain 7 carries the ``axil_clk`` registers behind a lockup latch of its own
+clock, so ``scan_out[7]`` changes half a cycle after the ``axil_clk``
+edge, and the chains run 1,339 to 1,412 bits.
+
+Its figures, from the layout of commit 28e244d (run record 022), rest on
+the abstract SRAM models and are estimates:
+
+==============================================  ====================  ====================
+Figure                                          Revision B            Release 1.2
+==============================================  ====================  ====================
+flat setup at SS, hold at SS and FF (ps),       +103.9, +29.8, +6.3   +103.9, +29.8, +8.4
+sign-off command's manner
+worst functional hop, setup at SS (ps)          +445.9                +351.2
+static drop of both levels, VDD and VSS         1.72%, 2.57%          1.84%, 1.86%
+power at TT on the workload                     261.95 mW             262.10 mW
+==============================================  ====================  ====================

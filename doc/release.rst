@@ -1,6 +1,78 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is revision B of the 900 MHz top: release 1.2's function,
+registers and ``ID`` laid out again on release 1.1's routed partition, with
+release 1.1's limits, constraints, die, pins, pin order, partition
+placements, bumps and mesh, as a drop-in for releases 1.1 and 1.2 in the
+tile (records 021 and 022 in ``runs/``). It designs out the cause of the
+top's global route overflow at the operand pins, which every earlier top
+left. Releases 1.1, 1.2 and 1.3 are built as before: ``make
+released-unchanged-1.3`` shows that no file that builds them differs from
+release 1.3's commit and that the Makefile keeps every rule, and ``make
+released-layouts`` that their routed layouts keep the checksums of the
+clean run of 3be43ad.
+
+Its figures come from the layout of commit 28e244d (record 022).
+
+==========================================  ==============  ==============
+Figure                                      Release 1.4     Release 1.2
+==========================================  ==============  ==============
+top sign-off                                PASS, 30        PASS, 30
+top setup at SS, hold at FF (ps)            +170.8, +6.6    +171.8, +8.3
+flat, sign-off manner, setup, hold SS (ps)  +103.9, +29.8   +103.9, +29.8
+flat, sign-off manner, hold FF (ps)         +6.3            +8.4
+worst functional hop, setup at SS (ps)      +445.9          +351.2
+power, top with four partitions (mW)        261.95          262.10
+IR drop VDD and VSS, both levels (%)        1.72, 2.57      1.843, 1.864
+hold cells at the top                       960             201
+global route overflow, top (tracks)         1, 0, 2         3, 5, 12
+chain lengths (bits)                        1,339 to 1,412  1,339 to 1,411
+==========================================  ==============  ==============
+
+Every figure rests on the abstract SRAM models and is an estimate. The
+worst functional hops are timed in the sign-off command's manner (``make
+hop-groups``; release 1.2's from ``make flat-signoff-aksu_luf``).
+
+What changed
+~~~~~~~~~~~~
+
+- The registers of the operand pins over each stream buffer stand in a
+  block of their own east of the buffer, 26.46 um deep, sized from the M6
+  tracks that the supply straps' via stacks leave; the rest of each stage
+  stands in a band at 45%.
+- No cell stands under the via stacks of the column's M7 straps, and a
+  strip over the VSS strap beside each buffer stays free of cells.
+- Cells that the clock tree, the repair and hold repair make on the
+  operand fences' nets join the fences; the cells behind the pins over
+  the buffers move onto their registers.
+- The clock tree's leaves take at most 32 registers and its trunks keep
+  the default spacing. Operand stage 1 leads the mean arrival by some 40 ps
+  at FF in its block and its band; operand stage 2 follows it by 15 ps at
+  FF, so that the outputs meet hold without a cell each.
+- The read data of the stream buffers is buffered by plan in 14 columns,
+  the unload FIFO's clock gates stand apart, and placement aims at a
+  density of 0.50.
+- The AXI4-Lite registers' scan chain (chain 7) ends behind a lockup latch
+  of its own clock, so ``scan_out[7]`` changes half a cycle after the
+  ``axil_clk`` edge.
+- The top's netlist, parasitics, views and constraints are revision B's
+  own, and every file of its hand-off (``make handoff-b``) names revision
+  B. The partition's are release 1.1's.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Revision B's global route leaves 1 track of overflow in the first route,
+0 after the repair and 2 in the detailed route stage's own route, against
+a target of 0 (``signoff/pending``, ``global_route_b``), so release 1.4 is
+not signed off in full. The top's VSS drop rose to 2.41% of its 2.5% at
+the south band's east end, where the buffers that delay stage 2's clock
+stand. Hold cells rose from 201 to 960, within the 3,790 of the limit.
+
 Release 1.3
 -----------
 

@@ -56,6 +56,9 @@ Run  Commit   Stage reached        WNS     TNS    Hold   Overflow   DRC  Cells  
 020  3be43ad  flat, sign-off way   +43.0   0      +2.8   --         --   --      --             020
 020  3be43ad  release runs         +3.7    0      +2.8   8 (GR)     0    --      --             020
 020  3be43ad  top trial, routed    +86.6   0      +6.4   2 (GR)     --   --      84,418 (die)   020
+021  b873cd6  top rev. B, routed    +62.6   0      +1.6   0 (GR)     0    --      84,418 (die)   021
+022  28e244d  top rev. B sign-off  +170.8  0      +6.6   1 (GR)     0    21,709  84,418 (die)   022
+022  28e244d  flat, sign-off way   +103.9  0      +6.3   --         --   --      --             022
 ===  =======  ===================  ======  =====  =====  =========  ===  ======  =============  ======
 
 The top trial of run 020 ran on a working copy of its commit with changes
