@@ -1023,3 +1023,50 @@ The constraints are ``constraints/lu_bank_1000.*.sdc`` and
 ``constraints/aksu_luf_1000.*.sdc``, the same set of files as in the
 900 MHz grade. The top of the grade is laid out from release 1.2's patched
 RTL with the grade's partition views.
+
+Revision B
+----------
+
+Release 1.4 is revision B of the 900 MHz top. It lays out release 1.2's
+function again on release 1.1's routed partition, with release 1.1's
+limits, constraints, die, pins, pin order, partition placements, bumps and
+mesh, and it is a drop-in for releases 1.1 and 1.2. Its top floorplan
+differs from Floorplan only where the operand buses meet the supply
+straps of the centre column.
+
+The M7 straps stand 5.4 um apart across the column, and their via stacks
+leave M6, the only east-west layer over a stream buffer, 4 tracks a gcell
+of 0.57 um at the VDD strap over the buffer's east end on the router's
+count. The 173 ``opnd_in`` pins over the north buffer, and the 173
+``opnd_out`` pins over the south one, must all cross there to reach their
+registers.
+
+================================  =============================================
+Item                              Revision B
+================================  =============================================
+operand block, each end           the 173 registers of the pins over the
+                                  buffer, 26.46 um deep (173 nets at 3.74 free
+                                  tracks a gcell) and 11.50 um wide at 25%,
+                                  4 um east of the buffer
+operand band, each end            the other 355 registers, east of the block,
+                                  16.20 um deep at 45%
+strip                             no cells over the VSS strap between the
+                                  buffer and the block, along its depth
+via stacks                        no cells under the column's M7 straps
+cells on the fences' nets         join their fence before each legalization;
+                                  those behind the pins over a buffer stand
+                                  at their register
+operand stage 1 clock             leads the mean arrival by about 40 ps at FF
+                                  in its block and in its band
+operand stage 2 clock             follows the mean arrival by at least 15 ps
+                                  at FF (19.3 ps on the tree stage's
+                                  estimate)
+read data of the stream buffers   a repeater a bit in 14 columns across the
+                                  column, 40 um from the buffer's inner end
+================================  =============================================
+
+The spare clusters are placed by the rule of Spare cells with release
+1.1's operand bands, so every grid square that release 1.1 gives a cluster
+keeps one. Where a block or strip of revision B covers a cluster, the
+cluster moves to the free spot of its own grid square nearest the grid
+point; in the released layout none had to move.

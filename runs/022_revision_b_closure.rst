@@ -120,7 +120,10 @@ a half-cycle link), hold +6.6 ps; the frozen check keeps pins, pin order,
 outline, V7, M8, V8 and M9 (0 changes each); ``equiv`` and ``rtl`` prove
 5,580 and 5,578 registers, 700 outputs and 898 macro inputs against
 release 1.2's reference netlist and the patched RTL. ``signoff run
---release`` on the same databases is given under Clean run.
+--release`` on the same databases, with ``-j 6`` beside the clean run,
+compared the 19 recorded figures and passed in 29 minutes::
+
+  SIGNOFF PASS aksu_luf_b: 31 passed; not applicable: antenna, rebuilt, faults
 
 Hold cells by class
 -------------------
