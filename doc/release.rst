@@ -16,7 +16,13 @@ release 1.3's commit and that the Makefile keeps every rule, and ``make
 released-layouts`` that their routed layouts keep the checksums of the
 clean run of 3be43ad.
 
-Its figures come from the layout of commit 28e244d (record 022).
+Its figures come from the layout of commit 28e244d (record 022). The
+clean ``make signoff THREADS=8`` of commit 408626d rebuilt releases 1.1 to
+1.4 in 144 minutes and passed 79 of its 80 steps: it remade the five
+released layouts with the checksums of the clean run of 3be43ad and
+revision B's with that of 28e244d, and failed only the count of revision
+B's global route overflow, which stays open. ``signoff run --release``
+passes at ``aksu_luf_b``.
 
 ==========================================  ==============  ==============
 Figure                                      Release 1.4     Release 1.2

@@ -12,7 +12,7 @@ global route and the attempts at the overflow.
 
 The figures come from the layout of commit 28e244d, built in the working
 folder with ``THREADS=8``; the sign-off runs used ``-j 12`` and ``-j 6``.
-The clean run under Clean run rebuilt it. All figures rest on the abstract
+The clean run under Clean run rebuilt it with the same checksum. All figures rest on the abstract
 SRAM models and are estimates.
 
 How revision B is built
@@ -326,3 +326,34 @@ Not checked
 - The block's depth rests on the router's capacity of 4 tracks at the
   edges that overflowed; the router gives no capacity of the edges that
   did not.
+
+Clean run
+---------
+
+One ``make signoff THREADS=8`` in a clean checkout of commit 408626d, with
+an empty build folder, rebuilt releases 1.1, 1.2, 1.3 and 1.4 in 144
+minutes and passed 79 of its 80 steps::
+
+  signoff: failed: route-overflow-b
+  79 passed, 1 failed
+
+The failed step is the overflow count of the open item (1, 0 and 2
+tracks). Its verdict lines::
+
+  SIGNOFF PASS lu_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS aksu_luf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS aksu_luf_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  SIGNOFF PASS lu_bank_1000: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS aksu_luf_1000: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  SIGNOFF PASS aksu_luf_b: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The lock check has nothing to compare in a clone outside the project's
+folder. ``make released-layouts`` passed on the five released layouts
+(the checksums of ``runs/released_layouts.sha256``), so releases 1.1 to
+1.3 keep the figures of records 018 and 020. Revision B's routed
+``8_final.def`` has the checksum of the working layout of 28e244d
+(``1f1129ffb908dd0f...``), and the run's figures of revision B (overflow
+counts, hold cells, drop, power, slews, spares, scan chains, hop table) are
+those above. ``.ci/run`` with an empty HOME passed on a clean clone of
+4e1068b: 34 checks, none failed, 18 minutes beside the clean run.
+

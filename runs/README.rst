@@ -59,6 +59,8 @@ Run  Commit   Stage reached        WNS     TNS    Hold   Overflow   DRC  Cells  
 021  b873cd6  top rev. B, routed    +62.6   0      +1.6   0 (GR)     0    --      84,418 (die)   021
 022  28e244d  top rev. B sign-off  +170.8  0      +6.6   1 (GR)     0    21,709  84,418 (die)   022
 022  28e244d  flat, sign-off way   +103.9  0      +6.3   --         --   --      --             022
+022  408626d  top rev. B sign-off  +170.8  0      +6.6   1 (GR)     0    21,709  84,418 (die)   022
+022  28e244d  release run, rev. B  +170.8  0      +6.6   1 (GR)     0    --      --             022
 ===  =======  ===================  ======  =====  =====  =========  ===  ======  =============  ======
 
 The top trial of run 020 ran on a working copy of its commit with changes

@@ -152,25 +152,24 @@ Mutant survivors that no sequence at the ports can reach are listed with
 their reasons in record 012, and the one broken copy of the FACTORED logic
 that the ports cannot show in `eco/tb_tests.rst`.
 
-One clean `make signoff THREADS=8` on commit 3be43ad rebuilt releases 1.1,
-1.2 and 1.3 in 113 minutes, passed all 50 steps and gave SIGNOFF PASS at
-`lu_bank` (28 checks), `aksu_luf` (release 1.1, 29), `aksu_luf_eco`
-(release 1.2, 30), `lu_bank_1000` (29) and `aksu_luf_1000` (30), with
-record 018's figures for releases 1.1 and 1.2. Its five routed layouts have
-the same checksums as those of the earlier clean run of 66415b2, and its
-sign-off figures are the same, so the grade's figures above hold for both
-commits. That earlier run failed one step, `make released-unchanged`, on
-two documents that no build step reads, which commit 5424e33 leaves out of
-the check. The release runs of the sign-off command (`signoff run
---release`) on the databases of the run of 3be43ad give SIGNOFF PASS at
-`lu_bank_1000` (29 checks) and `aksu_luf_1000` (30) (record 020); those of
-`lu_bank` and `aksu_luf_eco` stand in record 018 and release 1.1's in
-record 017. `.ci/run` with an empty HOME passes on clean clones of 66415b2
-(27 checks, 22 minutes, run beside the clean sign-off), 33dedde (27 checks,
-17 minutes) and a79382e (27 checks, 18 minutes). Commits after 3be43ad
-change documents and the pending list only. Releases 1.3, 1.2, 1.1 and 1.0,
-their commits, runs and what was and was not checked are described in
-`doc/release.rst`.
+One clean `make signoff THREADS=8` on commit 408626d rebuilt releases 1.1,
+1.2, 1.3 and 1.4 in 144 minutes and passed 79 of its 80 steps. The one that
+failed is `make route-overflow-b`, which counts revision B's overflow (1, 0
+and 2 tracks), the open item above. The run gave SIGNOFF PASS at `lu_bank`
+(28 checks), `aksu_luf` (release 1.1, 29), `aksu_luf_eco` (release 1.2,
+30), `lu_bank_1000` (29), `aksu_luf_1000` (30) and `aksu_luf_b` (release
+1.4, 30). The five released layouts kept the checksums of the clean run of
+3be43ad (`make released-layouts`), so records 018 and 020 give releases 1.1
+to 1.3, and revision B's routed layout has the checksum of the working
+layout of commit 28e244d, whose figures record 022 gives. `signoff run
+--release` gives SIGNOFF PASS at `aksu_luf_b` (31 checks) on that layout
+(record 022), at `lu_bank_1000` and `aksu_luf_1000` on the databases of the
+clean run of 3be43ad (record 020), and at `lu_bank` and `aksu_luf_eco` in
+record 018 and release 1.1's in record 017. `.ci/run` with an empty HOME
+passes on a clean clone of 4e1068b (34 checks, 18 minutes, run beside the
+clean sign-off). Commits after 408626d change documents only. Releases
+1.4, 1.3, 1.2, 1.1 and 1.0, their commits, runs and what was and was not
+checked are described in `doc/release.rst`.
 
 ## Running
 
