@@ -4,10 +4,11 @@ Run 022: closure of revision B
 Revision B (release 1.4) is release 1.2's function laid out again at
 900 MHz on release 1.1's routed partition, as a drop-in for releases 1.1
 and 1.2 in the tile. Its top passes the sign-off command (``aksu_luf_b``,
-SIGNOFF PASS with 30 checks) and every project check of the release. It is
-not signed off in full: its global route leaves 1 track of overflow in the
-first route and 2 in the detailed route stage's own route
-(``signoff/pending``, ``global_route_b``). Record 021 gives the layout at
+SIGNOFF PASS with 30 checks) and every project check of the release but
+one. It is not signed off in full: its global route leaves 1 track of
+overflow in the first route and 2 in the detailed route stage's own route,
+so ``make route-overflow-b`` fails (``signoff/pending``,
+``global_route_b``). Record 021 gives the layout at
 global route and the attempts at the overflow.
 
 The figures come from the layout of commit 28e244d, built in the working
