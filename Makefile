@@ -392,3 +392,8 @@ include flow/hop_groups.mk
 SIGNOFF_STEPS += $(RELEASED_SIGNOFF_STEPS) signoff-aksu_luf_b route-overflow-b route-overflow-selftest strap-tracks-b \
   $(AKSU_LUF_B_SIGNOFF_STEPS) ir-peak-b hop-groups $(HANDOFF_B_SIGNOFF_STEPS)
 CI_TARGETS += design-aksu_luf_b route-overflow-selftest $(AKSU_LUF_B_CI_TARGETS) $(RELEASED_CI_TARGETS)
+
+# Outlines fixed at RTL freeze, checked from each level's floorplan
+include flow/outlines.mk
+SIGNOFF_STEPS += check-outlines check-outlines-1000 check-outlines-selftest
+CI_TARGETS += check-outlines check-outlines-selftest

@@ -167,7 +167,8 @@ design-aksu_luf_1000: $(AKSU_LUF_1000)/design.json $(AKSU_LUF)/power_sources.tom
 # sources and ECO patches that release 1.2's commit holds must be unchanged.
 # The Makefile is left out, since it includes the grade's fragments, and so
 # are the documents among them (*.rst, *.md) and the pending list, which
-# no build step reads.
+# no build step reads. The files that the frozen outline revised are
+# compared with the commit of that change instead (flow/released.mk).
 RELEASE_1_2_COMMIT := 744f7f1
 RELEASED_FOLDERS := flow constraints tools scripts signoff eco designs rtl tb design.json
 RELEASED_DOCUMENTS := '*.rst' '*.md' signoff/pending
@@ -175,10 +176,11 @@ RELEASED_DOCUMENTS := '*.rst' '*.md' signoff/pending
 released-unchanged:
 	@git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} || { echo "released-unchanged: FAIL, commit $(RELEASE_1_2_COMMIT) is not in this clone"; exit 1; }
 	@files=$$(git ls-tree -r --name-only $(RELEASE_1_2_COMMIT) -- $(RELEASED_FOLDERS) \
-	  | grep -v -x $(foreach pattern,$(RELEASED_DOCUMENTS),-e $(subst *,.*,$(subst .,\.,$(pattern))))); \
+	  | grep -v -x $(foreach pattern,$(RELEASED_DOCUMENTS),-e $(subst *,.*,$(subst .,\.,$(pattern)))) $(released_revised_patterns)); \
 	echo "released-unchanged: $$(echo "$$files" | wc -l) files of $(RELEASE_1_2_COMMIT)"; \
 	if git diff --stat --exit-code $(RELEASE_1_2_COMMIT) -- $$files; then \
 	  echo "released-unchanged: PASS, no file that builds releases 1.1 and 1.2 differs from $(RELEASE_1_2_COMMIT)"; \
 	else \
 	  echo "released-unchanged: FAIL, the files above differ from $(RELEASE_1_2_COMMIT)"; exit 1; \
 	fi
+	@$(call released_revised_compare,$(OUTLINE_COMMIT),released-unchanged)

@@ -1,8 +1,9 @@
 # lu_bank partition of the 1,000 MHz grade (release 1.3)
 #
 # The grade runs the partition's stage scripts as released, in a folder of
-# its own, with its own constraints and settings: the core of release 1.1 as
-# a fixed figure, and the layout timed without the aim of the 900 MHz flow.
+# its own, with its own constraints and settings: the layout timed without
+# the aim of the 900 MHz flow. Its floorplan is the 900 MHz one, with the
+# same frozen core.
 # Synthesis and placement use RVT and LVT cells as released; SLVT cells
 # come in with the stages from the clock tree on, whose timing repair puts
 # them on failing paths. Nothing here is read by the rules of releases 1.1
@@ -60,7 +61,7 @@ $(LU_BANK_1000)/$(1).def: $(LU_BANK_1000)/$(1).sum
 	@rm -f $$(@:.def=.odb) $$@
 	$$($(4)) $$(call layout,$(3)) 2>&1 | tee $(LU_BANK_1000)/logs/$(1).log
 endef
-$(eval $(call lu_bank_1000_stage,1_floorplan,$(LU_BANK_1000)/synth.v,flow/lu_bank_1000_floorplan.tcl,LU_BANK_1000_PLACE_ENV,flow/lu_bank_floorplan.tcl flow/grade_source.tcl $(LU_BANK_1000_FLOW)))
+$(eval $(call lu_bank_1000_stage,1_floorplan,$(LU_BANK_1000)/synth.v,flow/lu_bank_floorplan.tcl,LU_BANK_1000_PLACE_ENV,$(LU_BANK_1000_FLOW)))
 $(eval $(call lu_bank_1000_stage,2_scan,$(LU_BANK_1000)/1_floorplan.def,flow/lu_bank_scan.tcl,LU_BANK_1000_PLACE_ENV,$(LU_BANK_1000_FLOW)))
 $(eval $(call lu_bank_1000_stage,3_global_place,$(LU_BANK_1000)/2_scan.def,flow/lu_bank_global_place.tcl,LU_BANK_1000_PLACE_ENV,$(LU_BANK_1000_FLOW)))
 $(eval $(call lu_bank_1000_stage,4_detail_place,$(LU_BANK_1000)/3_global_place.def,flow/lu_bank_detail_place.tcl,LU_BANK_1000_PLACE_ENV,$(LU_BANK_1000_FLOW)))

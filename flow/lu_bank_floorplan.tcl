@@ -31,16 +31,18 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %d macros of %.0f um2, cells of %.0f um2 after scan" [llength $macros] $macro_area $cell_area]
 
-# Size a square core for the target utilization. Once the RTL is frozen,
-# frozen_core holds the outline as width and height in um.
-set frozen_core {}
-set utilization 0.53
+# The core is fixed at RTL freeze from 53% utilization of the frozen
+# netlist (specification, section Outline), as width and height in um. Both
+# grades read it here, so that the outline, and with it the top's die and
+# east pins, stay whatever synthesis returns.
+set frozen_core {129.006 129.060}
 set site_width 0.054
 set row_height 0.270
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-lassign [expr {[llength $frozen_core] ? $frozen_core : [list $side $side]}] core_width core_height
+lassign $frozen_core core_width core_height
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height / 2) * 2 * $row_height}]
+puts [format "floorplan: the netlist fills %.1f%% of the frozen core" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Keep a margin of two rows between core and die
 set margin [expr {2 * $row_height}]

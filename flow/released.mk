@@ -2,19 +2,30 @@
 
 # Files of release 1.3
 # Every file that commit 78d0aaa holds in the released folders must be
-# unchanged, documents and the pending list left out as in
-# released-unchanged. The Makefile may gain lines but never lose or change
-# one, since later releases include their fragments from it.
+# unchanged, documents, the pending list and the files that the outline
+# revised left out as in released-unchanged. The Makefile may gain lines but
+# never lose or change one, since later releases include their fragments
+# from it.
 RELEASE_1_3_COMMIT := 78d0aaa
 RELEASED_CHECK_DIR := $(BUILD)/released_unchanged
-released_document_patterns := $(foreach pattern,$(RELEASED_DOCUMENTS),-e $(subst *,.*,$(subst .,\.,$(pattern))))
+
+# Files that the frozen outline revised after the releases: the partition
+# floorplan's fixed core, which both grades read, the floorplan check's
+# outline items, the locked limits with the outline's width and height, and
+# the release checks themselves. Each must be that of OUTLINE_COMMIT, and the
+# release checks compare the others with the release commits.
+OUTLINE_COMMIT := 0000000
+OUTLINE_REVISED := flow/lu_bank_floorplan.tcl flow/lu_bank_1000_floorplan.tcl flow/lu_bank_1000.mk flow/aksu_luf_1000.mk \
+  scripts/check_floorplan.py $(foreach level,lu_bank aksu_luf lu_bank_1000 aksu_luf_1000 aksu_luf_b,signoff/$(level).limits.toml)
+released_revised_patterns := $(foreach file,$(OUTLINE_REVISED),-e $(subst .,\.,$(file)))
+released_skip_patterns := $(foreach pattern,$(RELEASED_DOCUMENTS),-e $(subst *,.*,$(subst .,\.,$(pattern)))) $(released_revised_patterns)
 
 .PHONY: released-unchanged-1.3 released-unchanged-selftest released-layouts released-layouts-selftest
 
 # $(call released_files_compare,COMMIT,LABEL)
 define released_files_compare
 git cat-file -e $(1)^{commit} 2>/dev/null || { echo "$(2): FAIL, commit $(1) is not in this clone"; exit 1; }; \
-files=$$(git ls-tree -r --name-only $(1) -- $(RELEASED_FOLDERS) | grep -v -x $(released_document_patterns)) || true; \
+files=$$(git ls-tree -r --name-only $(1) -- $(RELEASED_FOLDERS) | grep -v -x $(released_skip_patterns)) || true; \
 count=$$(printf '%s' "$$files" | grep -c .) || true; \
 if [ "$$count" -eq 0 ]; then echo "$(2): FAIL, commit $(1) holds none of the released files"; exit 1; fi; \
 echo "$(2): comparing $$count files of $(1) with the working tree"; \
@@ -25,6 +36,18 @@ if [ -n "$$changes" ]; then \
   echo "$(2): FAIL, $$(printf '%s\n' "$$changes" | grep -c .) of $$count files differ from $(1)"; exit 1; \
 fi; \
 echo "$(2): PASS, $$count files are those of $(1)"
+endef
+
+# $(call released_revised_compare,COMMIT,LABEL)
+define released_revised_compare
+git cat-file -e $(1)^{commit} 2>/dev/null || { echo "$(2): FAIL, commit $(1) is not in this clone"; exit 1; }; \
+changes=$$(git --literal-pathspecs diff --no-renames --name-status $(1) -- $(OUTLINE_REVISED)) \
+  || { echo "$(2): FAIL, git cannot compare the working tree with $(1)"; exit 1; }; \
+if [ -n "$$changes" ]; then \
+  printf '%s\n' "$$changes" | while read -r status file; do echo "$(2): $$file differs from $(1) ($$status)"; done; \
+  echo "$(2): FAIL, $$(printf '%s\n' "$$changes" | grep -c .) of the $(words $(OUTLINE_REVISED)) files that the outline revised differ from $(1)"; exit 1; \
+fi; \
+echo "$(2): PASS, the $(words $(OUTLINE_REVISED)) files that the outline revised are those of $(1)"
 endef
 
 # $(call released_makefile_compare,COMMIT,MAKEFILE,LABEL)
@@ -50,6 +73,7 @@ endef
 
 released-unchanged-1.3:
 	@$(call released_files_compare,$(RELEASE_1_3_COMMIT),released-unchanged-1.3)
+	@$(call released_revised_compare,$(OUTLINE_COMMIT),released-unchanged-1.3)
 	@$(call released_makefile_compare,$(RELEASE_1_3_COMMIT),Makefile,released-unchanged-1.3)
 
 # Bad cases of the release check
@@ -77,6 +101,17 @@ released-unchanged-selftest:
 	    || { echo "released-unchanged-selftest: FAIL, $$file was not named"; exit 1; }; \
 	  echo "released-unchanged-selftest: caught $$file"; \
 	done
+
+	@echo "released-unchanged-selftest: comparing the revised files with $(OUTLINE_COMMIT)^, the commit before the outline's"
+	@if ( $(call released_revised_compare,$(OUTLINE_COMMIT)^,released-unchanged-selftest) ) \
+	    > $(RELEASED_SELFTEST)/revised.log 2>&1; then \
+	  cat $(RELEASED_SELFTEST)/revised.log; \
+	  echo "released-unchanged-selftest: FAIL, the revised files of $(OUTLINE_COMMIT)^ passed"; exit 1; \
+	fi
+	@cat $(RELEASED_SELFTEST)/revised.log
+	@grep -q -F "released-unchanged-selftest: flow/lu_bank_floorplan.tcl differs from $(OUTLINE_COMMIT)^" $(RELEASED_SELFTEST)/revised.log \
+	  || { echo "released-unchanged-selftest: FAIL, flow/lu_bank_floorplan.tcl was not named"; exit 1; }
+	@echo "released-unchanged-selftest: caught flow/lu_bank_floorplan.tcl"
 
 	@echo "released-unchanged-selftest: making the Makefile cases in $(RELEASED_SELFTEST)"
 	@{ cat Makefile; echo "# added line"; } > $(RELEASED_SELFTEST)/Makefile.added

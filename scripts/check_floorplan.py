@@ -7,6 +7,12 @@ import os
 import re
 import sys
 
+# Outlines fixed at RTL freeze (specification, section Outline), as die
+# width and height in um, held to within 5 nm
+PARTITION_OUTLINE = (130.086, 130.140)
+TOP_OUTLINE = (310.176, 272.160)
+OUTLINE_TOLERANCE = 0.005
+
 # Targets of the partition floorplan and scan plan
 UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 3.0
@@ -246,7 +252,16 @@ def overlap(first, second):
     return first[0] < second[2] - 1e-6 and second[0] < first[2] - 1e-6 and first[1] < second[3] - 1e-6 and second[1] < first[3] - 1e-6
 
 
+def check_frozen_outline(check, design, outline):
+    """Die width and height against the outline fixed at RTL freeze."""
+    die = design["die"]
+    for label, size, frozen in (("width", die[2] - die[0], outline[0]), ("height", die[3] - die[1], outline[1])):
+        check.item("outline %s" % label, abs(size - frozen) <= OUTLINE_TOLERANCE,
+                   "%.3f um (frozen at %.3f within %.3f)" % (size, frozen, OUTLINE_TOLERANCE))
+
+
 def check_outline(check, design, masters):
+    check_frozen_outline(check, design, PARTITION_OUTLINE)
     die = design["die"]
     rows = design["rows"]
     core = (min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows), max(row[1] for row in rows) + 0.27)
@@ -625,6 +640,7 @@ def read_top_geometry(design, vias):
 
 
 def check_top_outline(check, design):
+    check_frozen_outline(check, design, TOP_OUTLINE)
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = max(width, height) / min(width, height)
@@ -1110,10 +1126,13 @@ def check_top(check, design, masters, vias, flow_scripts, synchronizers):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("--flow-script", action="append", required=True, help="layout script that sets the routing layers")
+    parser.add_argument("--flow-script", action="append", default=[], help="layout script that sets the routing layers")
     parser.add_argument("--lef", action="append", default=[], help="LEF files beyond the kit's cells")
     parser.add_argument("--synchronizer", action="append", default=[], help="regular expression of a register allowed off the chains")
+    parser.add_argument("--outline-only", action="store_true", help="check the die against the frozen outline alone, as from the floorplan on")
     args = parser.parse_args()
+    if not args.flow_script and not args.outline_only:
+        parser.error("--flow-script is needed for the full check")
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = [os.path.join(platform, "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("R", "L", "SL")]
@@ -1134,8 +1153,15 @@ def main():
         print("check_floorplan: unknown masters %s" % ", ".join(unknown))
         return 2
 
-    # The top level has checks of its own
+    # The outline alone, which every stage from the floorplan on must keep
     check = Check()
+    if args.outline_only:
+        print("check_floorplan: outline of %s" % (TOP_DESIGN if top else "a partition"))
+        check_frozen_outline(check, design, TOP_OUTLINE if top else PARTITION_OUTLINE)
+        print("check_floorplan: %s, %d misses" % ("FAIL" if check.misses else "PASS", check.misses))
+        return 1 if check.misses else 0
+
+    # The top level has checks of its own
     if top:
         print("check_floorplan: top level %s" % TOP_DESIGN)
         check.item("cell views", not unknown, "%d masters without a LEF view%s" % (len(unknown), (": " + ", ".join(unknown[:4])) if unknown else ""))
