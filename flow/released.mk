@@ -14,7 +14,7 @@ RELEASED_CHECK_DIR := $(BUILD)/released_unchanged
 # outline items, the locked limits with the outline's width and height, and
 # the release checks themselves. Each must be that of OUTLINE_COMMIT, and the
 # release checks compare the others with the release commits.
-OUTLINE_COMMIT := 0000000
+OUTLINE_COMMIT := 7515436
 OUTLINE_REVISED := flow/lu_bank_floorplan.tcl flow/lu_bank_1000_floorplan.tcl flow/lu_bank_1000.mk flow/aksu_luf_1000.mk \
   scripts/check_floorplan.py $(foreach level,lu_bank aksu_luf lu_bank_1000 aksu_luf_1000 aksu_luf_b,signoff/$(level).limits.toml)
 released_revised_patterns := $(foreach file,$(OUTLINE_REVISED),-e $(subst .,\.,$(file)))
