@@ -397,3 +397,6 @@ CI_TARGETS += design-aksu_luf_b route-overflow-selftest $(AKSU_LUF_B_CI_TARGETS)
 include flow/outlines.mk
 SIGNOFF_STEPS += check-outlines check-outlines-1000 check-outlines-selftest
 CI_TARGETS += check-outlines check-outlines-selftest
+
+# Skew between the two clocks that the released tops tolerate
+include flow/clock_pairs.mk
