@@ -102,8 +102,9 @@ Every input is taken as driven by a BUFx4_ASAP7_75t_R, and every output as
 loaded by 4 fF. The operand bus passes through exactly two registers without
 reset, so its traffic is unaffected by either reset of the block. Stage 1
 stands in a band along the north edge, beside the ``opnd_in`` pins, and is
-clocked about 35 ps (SS) ahead of the block's other registers, so that its
-zero hold budget needs few hold cells. Stage 2 stands in a band along the
+clocked ahead of the block's other registers by the lead that the
+specification gives (section Clock tree leads), so that its zero hold
+budget needs few hold cells. Stage 2 stands in a band along the
 south edge, beside the ``opnd_out`` pins.
 
 Partition port budgets
@@ -186,8 +187,8 @@ ended by a bit in ``IRQ_STATUS``. Only one phase runs at a time.
    for UNLOAD_DONE and clear it.
 
 ``axil_irq`` is a level, high while any enabled bit of ``IRQ_STATUS`` is
-set. A start write while a phase runs, with more than one bit set, or while
-the core is in reset is refused with SLVERR and sets START_ERROR.
+set. Aksu-LUF interface, section Responses and conflicts, gives which start
+writes are refused.
 
 With both streams kept ready, a load and an unload each move one beat a
 cycle. The first unload beat comes a little over 256 cycles after the start

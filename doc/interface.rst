@@ -66,12 +66,16 @@ Beats run row by row, four beats to a row, starting with row 0, columns 0 to
 3, so a panel is 4,096 beats. A beat is transferred at a rising edge of
 ``clk`` where valid and ready are both high. Valid, once high, may not fall
 before the transfer, and the data may not change while valid is high and
-ready is low. Ready may rise and fall at any time.
+ready is low. Ready may rise and fall at any time. A core reset abandons the
+load stream as well: the source must lower ``ld_valid`` while ``rst_n`` is
+low and start its next panel at beat 0, because a beat still offered after
+the reset is taken as the first beat of the next load.
 
 ``ld_ready`` is high only during a load phase, only while a stream buffer has
 space, and never after the 4,096th beat of that phase. ``ul_valid`` is high only
 during an unload phase, from the first beat that is ready until the 4,096th
-beat has been taken.
+beat has been taken, and stays high over that span whatever ``ul_ready``
+does.
 
 The load figure ``load_cycles`` is the number of ``clk`` cycles from the edge
 that transfers the first beat to the edge that transfers the last beat,
@@ -93,9 +97,11 @@ factor    factors the resident panel in place, column 0 to 15
 unload    reads the resident panel out as 4,096 beats
 ========  ================================================================
 
-A phase ends by setting its bit in ``IRQ_STATUS``. The load phase ends once the
-last beat is written into the banks, after the last stream buffer has
-drained. The unload phase ends when the 4,096th beat is taken.
+A phase ends at the ``clk`` edge where BUSY falls, and its bit in
+``IRQ_STATUS`` is set at the first ``axil_clk`` edge after that, so a read
+never shows the done bit before BUSY = 0. The load phase ends once the last
+beat is written into the banks, after the last stream buffer has drained.
+The unload phase ends one cycle after the 4,096th beat is taken.
 
 After factoring, the panel holds L strictly below the diagonal and U on and
 above it, with rows in the order of the pivoted panel, and the pivot index of
@@ -140,11 +146,13 @@ a writable register change.
 Offset   Name           Access  Content
 =======  =============  ======  =============================================
 0x00     CTRL           W       bit 0 LOAD, bit 1 FACTOR, bit 2 UNLOAD:
-                                writing 1 starts the phase, reads 0
+                                writing 1 starts the phase, reads 0 with
+                                OKAY
 0x04     STATUS         R       bit 0 BUSY, bits 2:1 PHASE (0 idle, 1 load,
                                 2 factor, 3 unload), bit 3 SINGULAR,
                                 bit 4 CORE_RESET, bit 5 FACTORED, bits 11:8
-                                bank busy
+                                bank busy, bit 8 + b while bank b runs a
+                                search, an exchange or an update
 0x08     IRQ_STATUS     R/W1C   bit 0 LOAD_DONE, bit 1 FACTOR_DONE,
                                 bit 2 UNLOAD_DONE, bit 3 START_ERROR
 0x0C     IRQ_ENABLE     RW      bits 3:0 enable the bits of IRQ_STATUS,
@@ -177,9 +185,9 @@ clears the core's registers, so a read whose data is taken at the edge where
 CORE_RESET rises returns CORE_RESET = 0, and one taken at the next edge
 returns CORE_RESET = 1 with the other core-state bits (BUSY, PHASE, SINGULAR,
 FACTORED and the bank busy bits) still as they were before the reset. Every
-later read during the reset returns
-CORE_RESET = 1, BUSY = 0, PHASE = 0 and FACTORED = 0. Release 1.1 behaves the
-same in its bits.
+later read during the reset returns CORE_RESET = 1, BUSY = 0, PHASE = 0,
+SINGULAR = 0 and FACTORED = 0, and the bank busy bits clear one ``clk``
+cycle after BUSY. Release 1.1 behaves the same in its bits.
 
 Responses and conflicts
 -----------------------
@@ -205,10 +213,17 @@ write to IRQ_STATUS at the edge where a phase ends     the new bit is set,
                                                        whatever was written
 =====================================================  =====================
 
+A start write is refused where a ``STATUS`` read taken at the edge that takes
+the write returns BUSY = 1 or CORE_RESET = 1. At the edge where a phase ends
+it is therefore refused, and START_ERROR and the phase's done bit are both
+set.
+
 The address and data of a write may arrive in either order. The register
-file takes one write and one read at a time. A write is answered one cycle or
-more after both its address and data are accepted, and the next write is
-accepted only after ``axil_bready`` has taken the response. Reads are alike.
+file takes one write and one read at a time. A write takes effect, and its
+response is offered, at the ``axil_clk`` edge after both its address and
+data are accepted. Each of the write address, write data and read address
+channels is ready whenever no request that it accepted is waiting for its
+response to be taken.
 
 Fewer than 4,096 load beats leave the load phase running until the rest
 arrive, or until a core reset. Beats beyond the 4,096th are not accepted,
@@ -227,25 +242,25 @@ Reset                      Effect
 =========================  ===================================================
 ``rst_n`` low              sequencer and banks idle, any phase abandoned,
                            ``ld_ready`` and ``ul_valid`` low, ``PIVOT`` and
-                           ``SINGULAR_COL`` read 0, ``STATUS`` reads
-                           CORE_RESET = 1, BUSY = 0 and FACTORED = 0 from
-                           the second core cycle of the reset on (see
-                           Registers for the first). The register file
+                           ``SINGULAR_COL`` read 0, ``STATUS`` reads as
+                           Registers gives for the core reset. The register file
                            keeps answering, and ``IRQ_STATUS`` and
                            ``IRQ_ENABLE`` keep their values. Start writes are
                            refused. Bank contents are kept, but a panel that
                            was being loaded or factored is incomplete.
 ``axil_rst_n`` low         every AXI ready and valid low, ``axil_irq`` low,
                            ``IRQ_STATUS`` cleared, ``IRQ_ENABLE`` at 0xF. A
-                           running phase continues, and its end is not
-                           recorded in ``IRQ_STATUS`` if it falls while the
-                           reset is asserted.
+                           running phase continues, and its end is recorded
+                           in ``IRQ_STATUS`` unless the register file's
+                           synchronized reset is asserted at the first
+                           ``axil_clk`` edge after the end.
 =========================  ===================================================
 
 No port accepts or offers a transfer while the logic behind it is in reset. An
 access may be made at the first edge after a reset has been released
 internally. A master that has a request pending at ``axil_rst_n`` must offer
-it again after the release.
+it again after the release. A write whose response was not taken may already
+have taken effect, so read ``STATUS`` before you offer a start write again.
 
 Operand bus
 -----------

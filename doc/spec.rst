@@ -47,10 +47,8 @@ column whose pivot has a magnitude key of 0 is neither exchanged nor scaled,
 the factorization still runs to the end, and the first such column is
 recorded in ``SINGULAR_COL``.
 
-``PIVOT[k]`` is written when the pivot of column k is chosen, so during a
-factor phase the registers of the columns not yet reached still hold the
-previous panel's pivots. Only the core reset clears them. ``SINGULAR_COL``
-and the SINGULAR bit of ``STATUS`` are cleared when a factor phase starts.
+Aksu-LUF interface, section Registers, gives when ``PIVOT``,
+``SINGULAR_COL`` and the SINGULAR bit of ``STATUS`` are written and cleared.
 
 Number rules
 ------------
@@ -480,20 +478,10 @@ Each reset acts on its own domain. No port accepts or offers a transfer
 while the logic behind it is in reset. ``ld_ready``, ``ul_valid``, every AXI
 ready and valid and ``axil_irq`` are gated by the synchronized reset of their
 domain, so they are low from the first cycle in which the internal reset is
-asserted. Aksu-LUF interface, section Resets, lists the full effect of each
-reset. Across the domains:
-
-=======================  =====================================================
-Reset asserted alone     Effect seen from the other domain
-=======================  =====================================================
-``rst_n``                The register file keeps answering. ``STATUS`` shows
-                         CORE_RESET, ``PIVOT`` and ``SINGULAR_COL`` read 0,
-                         and a start write gets SLVERR and sets START_ERROR.
-                         ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their values.
-``axil_rst_n``           A running phase continues and its streams keep
-                         moving. If the phase ends while the reset is
-                         asserted, its done bit is not recorded.
-=======================  =====================================================
+asserted. Across the domains, the register file keeps answering during a
+core reset, and a running phase continues during a register reset.
+Aksu-LUF interface, section Resets, gives the full effect of each reset,
+and when a phase's end is recorded.
 
 The operand pipeline has no reset. Its words belong to the neighboring
 units, so it keeps passing them while either reset is asserted, and after a
@@ -980,11 +968,10 @@ AXI4-Lite             pin to register or register   1,077 ps    966 ps
                       to pin, ``axil_clk``
 ====================  ============================  ==========  ==========
 
-Operand stage 1 captures about 100 ps early at SS, where setup is timed,
-which leaves about 316 ps from the ``opnd_in`` pins to the stage at
-1,000 MHz (366 ps at 900 MHz). The stage stands in a band beside those
-pins, so that path is short, and the long path from stage 1 to stage 2
-gains the same 100 ps. The paths into the stream buffers and the partition
+Operand stage 1's lead at SS, where setup is timed, leaves about 316 ps
+from the ``opnd_in`` pins to the stage at 1,000 MHz (366 ps at 900 MHz).
+The stage stands in a band beside those pins, so that path is short, and
+the long path from stage 1 to stage 2 gains the same lead. The paths into the stream buffers and the partition
 SRAMs give up their leads from a cycle that is 111 ps shorter, and are
 timed by the layout of their own level.
 
@@ -1056,8 +1043,8 @@ via stacks                        no cells under the column's M7 straps
 cells on the fences' nets         join their fence before each legalization;
                                   those behind the pins over a buffer stand
                                   at their register
-operand stage 1 clock             leads the mean arrival by about 40 ps at FF
-                                  in its block and in its band
+operand stage 1 clock             leads the mean arrival as Clock tree leads
+                                  gives, in its block and in its band
 operand stage 2 clock             follows the mean arrival by at least 15 ps
                                   at FF (19.3 ps on the tree stage's
                                   estimate)
