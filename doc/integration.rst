@@ -63,9 +63,29 @@ test_mode        low in func, high in shift
 ===============  ==============================================================
 
 The block times ``clk`` and ``axil_clk`` as related clocks, and paths between
-them inside the block have one core period. Any skew between the two clocks
-at the pins counts against those paths, so you must deliver them balanced.
-The AXI4-Lite ports are timed against ``axil_clk`` as it arrives at the pins.
+them inside the block have one core period. Some run flop to flop, such as
+the start level into the sequencer and the done event into ``IRQ_STATUS``,
+so skew between the two clocks at the pins counts against them. With
+``axil_clk`` late, the paths from ``clk`` to ``axil_clk`` lose hold slack and
+those from ``axil_clk`` to ``clk`` setup slack; with it early, the other two.
+The table gives the skew that each release tolerates: the worst of those
+slacks at SS and FF in the sign-off timing of its top, less a margin of
+10 ps for what that timing leaves out, such as crosstalk (``make
+clock-pairs`` on the sign-off runs of the clean run of 412b59b).
+
+=========================  ======================  ======================
+Release                    ``axil_clk`` late by    ``axil_clk`` early by
+=========================  ======================  ======================
+1.1 (``aksu_luf``)         at most 67 ps           at most 26 ps
+1.2 (``aksu_luf_eco``)     at most 67 ps           at most 27 ps
+1.3 (``aksu_luf_1000``)    at most 97 ps           at most 3 ps
+1.4 (``aksu_luf_b``)       at most 78 ps           at most 24 ps
+=========================  ======================  ======================
+
+In each release the early figure comes from the hold slack at FF of the
+start level into the sequencer (13.0 ps in release 1.3, 34.0 to 37.2 ps in
+the others). The AXI4-Lite ports are timed against ``axil_clk`` as it
+arrives at the pins.
 
 Each reset is synchronized inside the block, for assertion and release
 alike, one to three cycles after the pin changes. A pulse shorter than one

@@ -535,8 +535,14 @@ netlist's standard cells, each flop counted at the size of its scan twin,
 take 3,205 um2 and the eight macros 5,618 um2, so the core is
 (3,205 + 5,618) / 0.53 = 16,647 um2, a square of 129.0 um. The rows snap it
 to 129.006 x 129.060 um, and a margin of two rows around it gives the
-partition outline. The 1,000 MHz grade takes this core and the die below as
-fixed figures (see Speed grades).
+partition outline. The partition floorplan of both grades sets this core as
+a fixed figure and is not sized again from synthesis: the core holds only
+while the cells and macros at 53% utilization lie within a window of
+7.4 um2, and one site more of core width would give a partition outline of
+130.140 x 130.140 um (16,936 um2 against the limit of 16,930 um2), a die
+310.284 um wide (84,447 um2 against 84,418 um2) and other east pins. The
+top's die follows from the partition outline. The floorplan check holds
+the die of every level to the figures below within 5 nm.
 
 =======================================  ==============================  =============
 Item                                     Basis                           Size
@@ -968,28 +974,12 @@ AXI4-Lite             pin to register or register   1,077 ps    966 ps
                       to pin, ``axil_clk``
 ====================  ============================  ==========  ==========
 
-Operand stage 1's lead at SS, where setup is timed, leaves about 316 ps
-from the ``opnd_in`` pins to the stage at 1,000 MHz (366 ps at 900 MHz).
-The stage stands in a band beside those pins, so that path is short, and
-the long path from stage 1 to stage 2 gains the same lead. The paths into the stream buffers and the partition
-SRAMs give up their leads from a cycle that is 111 ps shorter, and are
-timed by the layout of their own level.
-
-Fixed outline
-~~~~~~~~~~~~~
-
-The grade's floorplans take release 1.1's partition core of
-129.006 x 129.060 um, in a partition outline of 130.086 x 130.140 um, and
-the top's die of 310.176 x 272.160 um as fixed figures. They are not sized
-again from the grade's own synthesis in the way that Outline describes.
-Release 1.1's core holds only while the cells and macros at 53% utilization
-lie within a window of 7.4 um2. One site more of core width gives a core of
-129.060 x 129.060 um and a partition outline of 130.140 x 130.140 um
-(16,936 um2 against the limit of 16,930 um2). The die then grows to
-310.284 um wide (84,447 um2 against 84,418 um2), and the east pins move.
-The grade therefore runs the partition's floorplan script with the core
-fixed, and the top's die, whose size follows from the partition outline,
-stays that of release 1.1.
+Operand stage 1's lead at SS, where setup is timed, leaves about 316 ps from
+the ``opnd_in`` pins to the stage at 1,000 MHz (366 ps at 900 MHz). The
+stage stands in a band beside those pins, so that path is short, and the
+long path from stage 1 to stage 2 gains the same lead. The paths into the
+stream buffers and the partition SRAMs give up their leads from a cycle that
+is 111 ps shorter, and are timed by the layout of their own level.
 
 Configurations
 ~~~~~~~~~~~~~~
