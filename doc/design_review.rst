@@ -360,12 +360,13 @@ fixes. What needs the grade's own placed layout is given in run record 019.
        the die grows to 310.284 um wide (84,447 um2 against 84,418 um2) and
        the east pins move.
      - serious
-     - The grade's floorplans take release 1.1's core and die as fixed
-       figures. ``flow/lu_bank_1000_floorplan.tcl`` runs the released
-       floorplan script with the core fixed.
-     - The frozen checks of the grade's sign-off configurations against
-       release 1.1 (the partition's outline, and the top's outline, pins
-       and pin order), and the die area goals of both levels.
+     - The partition floorplan of both grades sets the core of
+       129.006 x 129.060 um as a fixed figure, and the top's die follows
+       from the partition outline.
+     - The outline items of the floorplan check at every level in CI
+       (``make check-outlines``; the grade's top in ``make signoff``), the
+       die width and height goals of every level, and the frozen checks of
+       the grade's sign-off configurations against release 1.1.
    * - G2
      - A released flow that takes the grade as a parameter, with the flat
        run moved to sign-off's timing, cannot be shown unchanged by record

@@ -757,8 +757,9 @@ scan data          scan_in[15:0],             east    4.0 ns in and out,    4.0 
 The AXI4-Lite budgets count against ``axil_clk`` in both grades. The
 measured figures elsewhere in this document (the hop slacks, the drops, the
 power and the view checks) are those of the 900 MHz grade. The grade's own
-figures, from the layouts of commit 66415b2, which the clean run of commit
-3be43ad remade with the same checksums (run record 020), are below.
+figures, from the layouts of commit 66415b2, which the clean runs of commits
+3be43ad and 412b59b remade with the same checksums (run records 020 and
+023), are below.
 All rest on the abstract SRAM models and are estimates.
 
 ==============================================  ==================  ==================

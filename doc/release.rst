@@ -1,6 +1,26 @@
 Release notes
 =============
 
+Outline fixed in the floorplan
+------------------------------
+
+No release changes its design. The partition floorplan of both grades sets
+the core of 129.006 x 129.060 um fixed at RTL freeze instead of sizing it
+from the synthesized area, and the floorplan check holds every level's die
+to the outline of the specification, section Outline, in CI at every level
+but the grade's top (record 023 in ``runs/``). That revises ten files that
+build the releases: the floorplan script, the grade's floorplan script
+(removed), both grade partition and top fragments, the floorplan check and
+the five locked limits files, which gain goals of die width and height. The
+release file checks compare those ten with commit 7515436 and the rest with
+the release commits. The clean ``make signoff THREADS=8`` of commit 412b59b
+rebuilt every level with the frozen outlines and the same routed layouts,
+the five released ones with the checksums of the clean run of 3be43ad and
+revision B's with that of 28e244d, and gave SIGNOFF PASS at all six
+configurations with the new goals; it failed only the count of revision B's
+global route overflow, which stays open. The integration notes now give the
+skew between ``clk`` and ``axil_clk`` that each release tolerates.
+
 Release 1.4
 -----------
 
@@ -12,16 +32,17 @@ tile (records 021 and 022 in ``runs/``). It designs out the cause of the
 top's global route overflow at the operand pins, which every earlier top
 left. Releases 1.1, 1.2 and 1.3 are built as before: ``make
 released-unchanged-1.3`` shows that no file that builds them differs from
-release 1.3's commit and that the Makefile keeps every rule, and ``make
+release 1.3's commit but the ten that the fixed outline revised, and that
+the Makefile keeps every rule, and ``make
 released-layouts`` that their routed layouts keep the checksums of the
 clean run of 3be43ad.
 
 Its figures come from the layout of commit 28e244d (record 022). The
-clean ``make signoff THREADS=8`` of commit 408626d rebuilt releases 1.1 to
-1.4 in 144 minutes and passed 79 of its 80 steps: it remade the five
-released layouts with the checksums of the clean run of 3be43ad and
-revision B's with that of 28e244d, and failed only the count of revision
-B's global route overflow, which stays open. ``signoff run --release``
+clean ``make signoff THREADS=8`` runs of commits 408626d and 412b59b
+rebuilt releases 1.1 to 1.4: each remade the five released layouts with the
+checksums of the clean run of 3be43ad and revision B's with that of
+28e244d, and failed only the count of revision B's global route overflow,
+which stays open. ``signoff run --release``
 passes at ``aksu_luf_b``.
 
 ==========================================  ==============  ==============
@@ -90,7 +111,8 @@ release 1.2, and laid out again by the released stage scripts with the
 grade's constraints and settings (records 019 and 020 in ``runs/``). The
 function, registers and ``ID`` are release 1.2's. Releases 1.1 and 1.2 are
 built as before, and ``make released-unchanged`` shows that no file that
-builds them differs from release 1.2's commit.
+builds them differs from release 1.2's commit but those that the fixed
+outline revised.
 
 Its figures come from the layouts of commit 66415b2 (record 020). The
 clean ``make signoff THREADS=8`` of commit 3be43ad remade those layouts

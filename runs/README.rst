@@ -61,6 +61,11 @@ Run  Commit   Stage reached        WNS     TNS    Hold   Overflow   DRC  Cells  
 022  28e244d  flat, sign-off way   +103.9  0      +6.3   --         --   --      --             022
 022  408626d  top rev. B sign-off  +170.8  0      +6.6   1 (GR)     0    21,709  84,418 (die)   022
 022  28e244d  release run, rev. B  +170.8  0      +6.6   1 (GR)     0    --      --             022
+023  412b59b  partition sign-off   +24.8   0      +10.5  0          0    23,356  16,929 (die)   023
+023  412b59b  top sign-off         +171.8  0      +8.3   3 (GR)     0    21,563  84,418 (die)   023
+023  412b59b  grade part. signoff  +3.7    0      +2.8   0          0    22,397  16,929 (die)   023
+023  412b59b  grade top signoff    +77.8   0      +6.9   8 (GR)     0    20,321  84,418 (die)   023
+023  412b59b  top rev. B sign-off  +170.8  0      +6.6   1 (GR)     0    21,709  84,418 (die)   023
 ===  =======  ===================  ======  =====  =====  =========  ===  ======  =============  ======
 
 The top trial of run 020 ran on a working copy of its commit with changes
@@ -71,7 +76,9 @@ RTL freeze
 
 The RTL of commit 1568e9f is frozen. Runs 010 and 011 on it call for no
 change of the RTL: their open items lie in the layout, the grid and the
-sign-off configuration. The partition and die outline that follow from the
-frozen netlist stand in the specification, section Outline: a partition of
-130.086 x 130.140 um and a die of 310.176 x 272.160 um. A later RTL change
-needs a reason from a report, a review or a failing test.
+sign-off configuration. The partition and die outline fixed at RTL freeze
+stand in the specification, section Outline: a partition of 130.086 x
+130.140 um and a die of 310.176 x 272.160 um. The partition floorplan sets
+that core, and the floorplan check holds every level's die to those figures
+(run 023). A later RTL change needs a reason from a report, a review or a
+failing test.

@@ -44,7 +44,7 @@ limits are the grade's (`signoff/*_1000.limits.toml`): every external delay
 is the 900 MHz figure times 0.9, the SRAM estimates scale with the clock,
 and every other limit and every cycle budget is the same. Its figures come
 from the layouts of commit 66415b2, which the clean `make signoff
-THREADS=8` of commit 3be43ad given under Status remade with the same
+THREADS=8` runs of commits 3be43ad and 412b59b remade with the same
 checksums. The flat figures of releases 1.1 and 1.2 were timed under the
 layout's aim, which read release 1.2's worst flat path 96 ps worse than the
 sign-off command; the figures in the sign-off command's manner are given
@@ -84,7 +84,7 @@ estimates.
 | operand bus latency | exactly 2 | 2 in every run | 2 in every run | same | 2 in every run |
 | bank access | at most 7, equal in all banks | 6 (latency probe on the patched RTL) | 6 (latency probe on the patched RTL) | not rerun | 6 in each of the four banks |
 | pivot loop | at most 20 | 19 | 19 | not rerun | 19 at every column |
-| die outline | 84,418 um2 at the top, 16,930 um2 a partition | release 1.1's | 84,417.5 and 16,929.4 um2, release 1.1's | same | 84,417.5 and 16,929.4 um2 |
+| die outline | 84,418 um2 at the top, 16,930 um2 a partition; 310.176 x 272.160 um and 130.086 x 130.140 um within 5 nm | release 1.1's | 84,417.5 and 16,929.4 um2, release 1.1's | same | 84,417.5 and 16,929.4 um2; 310.176 x 272.160 and 130.086 x 130.140 um |
 | cells (estimate) | about 21,000 a partition, 99,000 in all | 13,963 at the top at synthesis (release 1.2's reference); placed, 21,709 at the top | 20,336 a partition and 14,186 at the top at synthesis; placed, 22,397 a partition and 20,321 at the top | placed cells the same; the patched top synthesizes to 13,963 cells as the equivalence reference | 19,904 a partition and 93,582 in all at synthesis; placed, 23,356 a partition and 21,563 at the top |
 | SLVT share | at most 25% at each level | 0% at both | 10.5% a partition, 1.6% at the top (`make slvt-share-1000`) | same | 0% at both |
 | scan shift through every chain | all 16 chains | 16 of 16 pass on the sign-off netlists; 1,339 to 1,412 bits a chain | 16 of 16 pass on the sign-off netlists; 1,339 to 1,412 bits a chain | 16 of 16 pass on the sign-off netlists; 1,339 to 1,411 bits a chain, chain 7 1,341 | 16 of 16 pass on the sign-off netlists; 1,339 to 1,411 bits a chain |
@@ -97,8 +97,10 @@ estimates.
 RTL freeze: the RTL of commit 1568e9f is frozen and builds release 1.1.
 Release 1.2 changes it only by `eco/rtl.patch`, which `make` applies to a
 copy, and makes that change in the metal layers of release 1.1's routed
-top. The outline of the specification, section Outline, is a locked goal
-at every level.
+top. The outline of the specification, section Outline, is set in the
+partition floorplan of both grades, held by the floorplan check at every
+level (in CI, and in `make signoff` for the grade's top) and a locked goal
+of die area, width and height at every level (record 023).
 
 Closed: the specification, the interface and the review table; the
 bit-exact reference model and its cases; the RTL at both levels; the
@@ -127,7 +129,10 @@ hand-off (`make handoff-b`), the partition hops by port group of releases
 1.1, 1.3 and 1.4 in the sign-off command's manner (`make hop-groups`), the
 check that release 1.3's files and the Makefile's rules are unchanged
 (`make released-unchanged-1.3`) and the checksums of the five released
-layouts (`make released-layouts`).
+layouts (`make released-layouts`); the outline fixed in the floorplan and
+checked at every level (`make check-outlines`, record 023); the skew
+between the two clocks that each release tolerates (`make clock-pairs`,
+in the integration notes).
 
 Open, with their figures in `signoff/pending`: revision B's top leaves 1
 track of global route overflow in the first route, 0 after the repair and
@@ -152,22 +157,27 @@ Mutant survivors that no sequence at the ports can reach are listed with
 their reasons in record 012, and the one broken copy of the FACTORED logic
 that the ports cannot show in `eco/tb_tests.rst`.
 
-One clean `make signoff THREADS=8` on commit 408626d rebuilt releases 1.1,
-1.2, 1.3 and 1.4 in 144 minutes and passed 79 of its 80 steps. The one that
-failed is `make route-overflow-b`, which counts revision B's overflow (1, 0
-and 2 tracks), the open item above. The run gave SIGNOFF PASS at `lu_bank`
-(28 checks), `aksu_luf` (release 1.1, 29), `aksu_luf_eco` (release 1.2,
-30), `lu_bank_1000` (29), `aksu_luf_1000` (30) and `aksu_luf_b` (release
-1.4, 30). The five released layouts kept the checksums of the clean run of
-3be43ad (`make released-layouts`), so records 018 and 020 give releases 1.1
-to 1.3, and revision B's routed layout has the checksum of the working
-layout of commit 28e244d, whose figures record 022 gives. `signoff run
---release` gives SIGNOFF PASS at `aksu_luf_b` (31 checks) on that layout
-(record 022), at `lu_bank_1000` and `aksu_luf_1000` on the databases of the
-clean run of 3be43ad (record 020), and at `lu_bank` and `aksu_luf_eco` in
-record 018 and release 1.1's in record 017. `.ci/run` with an empty HOME
-passes on a clean clone of 4e1068b (34 checks, 18 minutes, run beside the
-clean sign-off). Commits after 408626d change documents only. Releases
+One clean `make signoff THREADS=8` on commit 412b59b rebuilt releases 1.1,
+1.2, 1.3 and 1.4 in 91 minutes and passed 82 of its 83 steps (record 023).
+The one that failed is `make route-overflow-b`, which counts revision B's
+overflow (1, 0 and 2 tracks), the open item above. The run gave SIGNOFF
+PASS, with the locked goals of die width and height, at `lu_bank` (28
+checks), `aksu_luf` (release 1.1, 29), `aksu_luf_eco` (release 1.2, 30),
+`lu_bank_1000` (29), `aksu_luf_1000` (30) and `aksu_luf_b` (release 1.4,
+30). Every outline is the frozen one, the five released layouts kept the
+checksums of the clean run of 3be43ad (`make released-layouts`), and
+revision B's routed layout has the checksum of the working layout of
+commit 28e244d, so records 018, 020 and 022 give the figures of releases
+1.1 to 1.4. `signoff run --release` gives SIGNOFF PASS at `aksu_luf_b`
+on the databases of the clean run of 412b59b (30 checks; the lock check
+does not apply in that clone) and on the layout of 28e244d (31 checks,
+record 022), at `lu_bank_1000` and
+`aksu_luf_1000` on the databases of the clean run of 3be43ad (record 020),
+and at `lu_bank` and `aksu_luf_eco` in record 018 and release 1.1's in
+record 017. `.ci/run` with an empty HOME passes on a clean clone of
+12b0e33 (36 checks, 12 minutes). Commits after 412b59b change documents and add the
+clock-pair report (`make clock-pairs`), which reads the sign-off folders
+and is in neither CI nor `make signoff`. Releases
 1.4, 1.3, 1.2, 1.1 and 1.0, their commits, runs and what was and was not
 checked are described in `doc/release.rst`.
 
@@ -195,7 +205,9 @@ and design checks of `aksu_luf_b` (`make design-aksu_luf_b`), the check
 that release 1.3's files and the Makefile's rules are unchanged (`make
 released-unchanged-1.3`) and the selftests of that check, of the released
 layouts' checksums, of the overflow count, of the partition places and of
-the hop table. Revision B's layout and every check on it are left out of
+the hop table. It also checks that the floorplans of `lu_bank`,
+`aksu_luf`, revision B and `lu_bank_1000` have the frozen outline (`make
+check-outlines`, with its selftest). Revision B's layout and every check on it are left out of
 CI for time; `make signoff` runs them.
 
 `make signoff THREADS=8` builds both levels from an empty build folder to
@@ -214,7 +226,8 @@ through its 16 chains, the four-state reset simulation on the patched RTL
 and on the changed netlist, the view check of its tile views and its
 hand-off (`make handoff-eco`) with the check of that. It then makes
 release 1.3: `make released-unchanged` (no file that builds releases 1.1
-and 1.2 differs from commit 744f7f1), both grade levels to GDS and the
+and 1.2 differs from commit 744f7f1, but the files that the frozen outline
+revised, which must be those of commit 7515436), both grade levels to GDS and the
 sign-off command on each (`signoff/lu_bank_1000.toml`,
 `signoff/aksu_luf_1000.toml`), the check that the grade's bump feed points
 are release 1.1's, the flat timing of both grades in the sign-off command's
@@ -233,7 +246,10 @@ reset simulation on its netlists, latency probe, reset structure check,
 drop budget and peaks, power split, tile views and their check, scan-enable
 slew, hold and spare reports and SLVT share, the hop table of releases
 1.1, 1.3 and 1.4 (`make hop-groups`) and its hand-off (`make handoff-b`)
-with its checks, and ends with its own count. The thread count is part of the
+with its checks. It ends with the outline check of every level's floorplan
+(`make check-outlines check-outlines-1000`) and its selftest, and with its
+own count. `make clock-pairs` then reads the sign-off folders of the four
+tops and writes the skew between `clk` and `axil_clk` that each tolerates. The thread count is part of the
 result: the runs repeat exactly at the same count. `make handoff` then
 collects the views that chip integration takes (`doc/integration.rst`,
 section Hand-off views). Build results go to `build/`, which is never
