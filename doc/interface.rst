@@ -243,8 +243,8 @@ Reset                      Effect
 ``rst_n`` low              sequencer and banks idle, any phase abandoned,
                            ``ld_ready`` and ``ul_valid`` low, ``PIVOT`` and
                            ``SINGULAR_COL`` read 0, ``STATUS`` reads as
-                           Registers gives for the core reset. The register file
-                           keeps answering, and ``IRQ_STATUS`` and
+                           Registers gives for the core reset. The register
+                           file keeps answering, and ``IRQ_STATUS`` and
                            ``IRQ_ENABLE`` keep their values. Start writes are
                            refused. Bank contents are kept, but a panel that
                            was being loaded or factored is incomplete.
