@@ -29,25 +29,25 @@ files=$$(git ls-tree -r --name-only $(1) -- $(RELEASED_FOLDERS) | grep -v -x $(r
 count=$$(printf '%s' "$$files" | grep -c .) || true; \
 if [ "$$count" -eq 0 ]; then echo "$(2): FAIL, commit $(1) holds none of the released files"; exit 1; fi; \
 echo "$(2): comparing $$count files of $(1) with the working tree"; \
-changes=$$(git --literal-pathspecs diff --no-renames --name-status $(1) -- $$files) \
+$(call released_diff,$(1),$(2),$$files,of $$count files,$$count files are those of $(1))
+endef
+
+# $(call released_diff,COMMIT,LABEL,FILES,COUNTED,PASSED): name each of
+# FILES that differs from COMMIT and fail, or pass with the words PASSED
+define released_diff
+changes=$$(git --literal-pathspecs diff --no-renames --name-status $(1) -- $(3)) \
   || { echo "$(2): FAIL, git cannot compare the working tree with $(1)"; exit 1; }; \
 if [ -n "$$changes" ]; then \
   printf '%s\n' "$$changes" | while read -r status file; do echo "$(2): $$file differs from $(1) ($$status)"; done; \
-  echo "$(2): FAIL, $$(printf '%s\n' "$$changes" | grep -c .) of $$count files differ from $(1)"; exit 1; \
+  echo "$(2): FAIL, $$(printf '%s\n' "$$changes" | grep -c .) $(4) differ from $(1)"; exit 1; \
 fi; \
-echo "$(2): PASS, $$count files are those of $(1)"
+echo "$(2): PASS, $(5)"
 endef
 
 # $(call released_revised_compare,COMMIT,LABEL)
 define released_revised_compare
 git cat-file -e $(1)^{commit} 2>/dev/null || { echo "$(2): FAIL, commit $(1) is not in this clone"; exit 1; }; \
-changes=$$(git --literal-pathspecs diff --no-renames --name-status $(1) -- $(OUTLINE_REVISED)) \
-  || { echo "$(2): FAIL, git cannot compare the working tree with $(1)"; exit 1; }; \
-if [ -n "$$changes" ]; then \
-  printf '%s\n' "$$changes" | while read -r status file; do echo "$(2): $$file differs from $(1) ($$status)"; done; \
-  echo "$(2): FAIL, $$(printf '%s\n' "$$changes" | grep -c .) of the $(words $(OUTLINE_REVISED)) files that the outline revised differ from $(1)"; exit 1; \
-fi; \
-echo "$(2): PASS, the $(words $(OUTLINE_REVISED)) files that the outline revised are those of $(1)"
+$(call released_diff,$(1),$(2),$(OUTLINE_REVISED),of the $(words $(OUTLINE_REVISED)) files that the outline revised,the $(words $(OUTLINE_REVISED)) files that the outline revised are those of $(1))
 endef
 
 # $(call released_makefile_compare,COMMIT,MAKEFILE,LABEL)
