@@ -165,8 +165,8 @@ Release runs
 
 On the databases of the clean runs of commits 66415b2 and 3be43ad,
 ``signoff run --release`` gives SIGNOFF PASS at ``lu_bank_1000`` (29
-checks) and at ``aksu_luf_1000`` (30 checks). With the global route overflow open in
-``signoff/pending``, release 1.3 is not signed off in full.
+checks) and at ``aksu_luf_1000`` (30 checks). With the global route
+overflow open, release 1.3 is not signed off in full.
 
 What was checked
 ~~~~~~~~~~~~~~~~
@@ -185,8 +185,8 @@ its checks; CI.
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-The top's global route overflow is open (``signoff/pending``), so release
-1.3 is not signed off in full. A fifth attempt at it, run as a trial and not
+The top's global route overflow is open, so release 1.3 is not signed off
+in full. A fifth attempt at it, run as a trial and not
 committed, cleared every edge at the operand pins but left 2, 3 and 1
 tracks elsewhere in the column and cost 650 hold cells and one spare
 cluster (record 020). The drop of the grade's first layout, the
@@ -256,8 +256,7 @@ On the databases of the clean run of commit 115d5fd, ``signoff run
 ``aksu_luf_eco`` (30 checks, frozen check and equivalence included). The
 release run at ``aksu_luf`` was not repeated: release 1.1's top is rebuilt
 unchanged, and its release run stands in release 1.1's section. With the
-global route overflow open in ``signoff/pending``, release 1.2 is not
-signed off in full.
+global route overflow open, release 1.2 is not signed off in full.
 
 What was checked
 ~~~~~~~~~~~~~~~~
@@ -303,8 +302,7 @@ the mended writer, gave the same figures at both levels and ended with 16
 steps passed and none failed. CI (``.ci/run`` with an empty home folder)
 passed on 98a3a71 with 19 checks. Like release 1.0 it is
 not signed off in full, because the top's global route still leaves a few
-tracks of overflow, listed in ``signoff/pending``; detailed routing is
-clean.
+tracks of overflow, which stays open; detailed routing is clean.
 
 ==========================================  ==============  ==============
 Figure                                      Release 1.1     Release 1.0
@@ -403,7 +401,7 @@ Release 1.0
 
 Release 1.0 is not signed off in full: the sign-off command gives SIGNOFF
 PASS at both levels, but one item, the top's global route overflow, stays
-open in ``signoff/pending`` (see below).
+open (see below).
 
 Release 1.0 of Aksu-LUF is the layout of commit 209df14, which one
 ``make signoff THREADS=8`` built from an empty build folder (record 016 in
@@ -462,8 +460,8 @@ What was not checked
 The SRAMs are abstract models, so their timing, power and layout are
 estimates, and their cells are empty in the GDS. There is no metal density
 fill and no second routing seed. The top's global route leaves 11 tracks of
-overflow over the derated capacity, which stands in ``signoff/pending``;
-detailed routing is clean. The partition's TT view is written as the SS
+overflow over the derated capacity, which stays open; detailed routing is
+clean. The partition's TT view is written as the SS
 and FF views are, but no check compares it with the layout. The tile's own
 views (``aksu_luf_SS.lib`` and ``aksu_luf_FF.lib``) are written by the
 timing model alone, without the late figures that the partition's views

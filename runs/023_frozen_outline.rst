@@ -112,3 +112,21 @@ Verdict lines
 
   release run:
   SIGNOFF PASS aksu_luf_b: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+  make clock-pairs (scripts/clock_skew.py), slacks in ps:
+  release  configuration    corner     setup c->a      hold c->a     setup a->c      hold a->c
+  1.1      aksu_luf         FF              363.8           77.7          727.9           36.9
+  1.1      aksu_luf         SS              242.2          150.8          323.8          127.3
+  1.2      aksu_luf_eco     FF              363.8           77.3          727.8           37.2
+  1.2      aksu_luf_eco     SS              242.2          150.1          323.1          127.8
+  1.3      aksu_luf_1000    FF              289.5          107.8          630.0           13.0
+  1.3      aksu_luf_1000    SS              153.1          205.6          220.0           76.1
+  1.4      aksu_luf_b       FF              356.5           88.0          727.7           34.0
+  1.4      aksu_luf_b       SS              218.7          167.6          379.7          117.3
+
+  margin 10.0 ps
+  release  configuration    corners      axil_clk late (ps)    axil_clk early (ps)
+  1.1      aksu_luf         FF,SS                        67                     26
+  1.2      aksu_luf_eco     FF,SS                        67                     27
+  1.3      aksu_luf_1000    FF,SS                        97                      3
+  1.4      aksu_luf_b       FF,SS                        78                     24
