@@ -240,9 +240,11 @@ pin changes. The clock of a domain must run while its reset is asserted.
 =========================  ===================================================
 Reset                      Effect
 =========================  ===================================================
-``rst_n`` low              sequencer and banks idle, any phase abandoned,
-                           ``ld_ready`` and ``ul_valid`` low, ``PIVOT`` and
-                           ``SINGULAR_COL`` read 0, ``STATUS`` reads as
+``rst_n`` low              sequencer and banks idle, any phase abandoned.
+                           A phase that ends at the edge where CORE_RESET
+                           rises may not set its done bit. ``ld_ready`` and
+                           ``ul_valid`` are low, ``PIVOT`` and
+                           ``SINGULAR_COL`` read 0, and ``STATUS`` reads as
                            Registers gives for the core reset. The register
                            file keeps answering, and ``IRQ_STATUS`` and
                            ``IRQ_ENABLE`` keep their values. Start writes are
