@@ -185,13 +185,13 @@ its checks; CI.
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-The top's global route overflow is open, so release 1.3 is not signed off
-in full. A fifth attempt at it, run as a trial and not
-committed, cleared every edge at the operand pins but left 2, 3 and 1
-tracks elsewhere in the column and cost 650 hold cells and one spare
-cluster (record 020). The drop of the grade's first layout, the
-figure before the band fix, was taken outside the repository. The rest is
-as for releases 1.1 and 1.2.
+The top's global route overflow is open (``signoff/pending``,
+``global_route_1000``), so release 1.3 is not signed off in full. A fifth
+attempt at it, run as a trial and not committed, cleared every edge at
+the operand pins but left 2, 3 and 1 tracks elsewhere in the column and
+cost 650 hold cells and one spare cluster (record 020). The drop of the
+grade's first layout, the figure before the band fix, was taken outside the
+repository. The rest is as for releases 1.1 and 1.2.
 
 Release 1.2
 -----------
@@ -256,7 +256,8 @@ On the databases of the clean run of commit 115d5fd, ``signoff run
 ``aksu_luf_eco`` (30 checks, frozen check and equivalence included). The
 release run at ``aksu_luf`` was not repeated: release 1.1's top is rebuilt
 unchanged, and its release run stands in release 1.1's section. With the
-global route overflow open, release 1.2 is not signed off in full.
+global route overflow open (``signoff/pending``, ``global_route``), release
+1.2 is not signed off in full.
 
 What was checked
 ~~~~~~~~~~~~~~~~
@@ -302,7 +303,8 @@ the mended writer, gave the same figures at both levels and ended with 16
 steps passed and none failed. CI (``.ci/run`` with an empty home folder)
 passed on 98a3a71 with 19 checks. Like release 1.0 it is
 not signed off in full, because the top's global route still leaves a few
-tracks of overflow, which stays open; detailed routing is clean.
+tracks of overflow, which stands in ``signoff/pending``
+(``global_route``); detailed routing is clean.
 
 ==========================================  ==============  ==============
 Figure                                      Release 1.1     Release 1.0

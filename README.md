@@ -78,7 +78,7 @@ estimates.
 | static IR drop, VDD and VSS (estimate) | 0.5% in `lu_bank`, 2.5% at the top, 3% in all | VDD 0.16% + 1.56% = 1.72%, VSS 0.16% + 2.41% = 2.57% | VDD 0.20% + 1.73% = 1.92%, VSS 0.18% + 1.84% = 2.02% | VDD 0.16% + 1.68% = 1.84%, VSS 0.16% + 1.70% = 1.86% | VDD 0.16% + 1.68% = 1.84%, VSS 0.16% + 1.70% = 1.86% |
 | power at TT on the workload (estimate) | none | 261.95 mW | 290.50 mW with four partitions of 65.54 mW | 262.10 mW | 262.1 mW with four partitions of 59.18 mW; SRAMs 48.65 mW of each partition (20.65 from their models, 28.00 from the estimate), logic 10.53 mW (`make power-split`) |
 | scan-enable slew at SS | at most 320 ps | top 140.1 ps, `lu_bank` release 1.1's | top 140.1 ps, `lu_bank` 280.3 ps | not rerun; one link's enable net gained one load | top 144.3 ps at the worst of 5,993 pins, `lu_bank` 208.5 ps at the worst of 4,396 |
-| global route overflow at the top | 0 | 1 track before repair, 0 after, 2 in detailed route's own route; open (`signoff/pending`) | 8 tracks before repair, 29 after, 8 in detailed route's own route; open (Status) | 3 tracks, unchanged | 3 tracks, open (Status) |
+| global route overflow at the top | 0; a miss stands in `signoff/pending` | 1 track before repair, 0 after, 2 in detailed route's own route; open | 8 tracks before repair, 29 after, 8 in detailed route's own route; open | 3 tracks, unchanged | 3 tracks, open |
 | factor_cycles | at most 21,000 | 14,678 | 14,678 (bench at 1.000 ns) | same | 14,678 |
 | load_cycles, unload_cycles | 4,096 | 4,096 and 4,096 | 4,096 and 4,096 | same | 4,096 and 4,096 |
 | operand bus latency | exactly 2 | 2 in every run | 2 in every run | same | 2 in every run |
@@ -134,7 +134,7 @@ checked at every level (`make check-outlines`, record 023); the skew
 between the two clocks that each release tolerates (`make clock-pairs`,
 in the integration notes).
 
-Open: revision B's top leaves 1
+Open, with their figures in `signoff/pending`: revision B's top leaves 1
 track of global route overflow in the first route, 0 after the repair and
 2 in the detailed route stage's own route, on one-track edges beside the
 column's straps that move with every change of the layout; no edge lies at
@@ -153,11 +153,6 @@ on gcell edges that have free tracks; detailed routing is clean. Release
 1.2 keeps that routing. With that item open, releases 1.1 and 1.2 are not
 signed off in full: the sign-off command gives SIGNOFF PASS at every level,
 but the closure's goal of a global route without overflow is not met.
-Revision B's overflow stands in `signoff/pending`, since `make
-route-overflow-b` counts it and fails. No step counts the overflow of
-releases 1.1 and 1.3, whose released stage scripts mark no route in their
-logs for the count to read, so those two items are open here and in
-records 018 and 020, not in `signoff/pending`.
 Mutant survivors that no sequence at the ports can reach are listed with
 their reasons in record 012, and the one broken copy of the FACTORED logic
 that the ports cannot show in `eco/tb_tests.rst`.
