@@ -175,7 +175,8 @@ record 022), at `lu_bank_1000` and
 `aksu_luf_1000` on the databases of the clean run of 3be43ad (record 020),
 and at `lu_bank` and `aksu_luf_eco` in record 018 and release 1.1's in
 record 017. `.ci/run` with an empty HOME passes on a clean clone of
-bd38e6a (36 checks, 17 minutes) and of 12b0e33 (36 checks, 12 minutes). Commits after 412b59b change documents and the
+af5b6ae (36 checks, 12 minutes), bd38e6a (36 checks, 17 minutes) and
+12b0e33 (36 checks, 12 minutes). Commits after 412b59b change documents and the
 pending list, add the clock-pair report (`make clock-pairs`), which reads
 the sign-off folders and is in neither CI nor `make signoff`, and share one
 macro between the release file comparisons, which print the same lines as
